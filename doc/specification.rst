@@ -1,0 +1,669 @@
+Ferberite-BTE specification
+===========================
+
+Ferberite-BTE tracks the eight beams of the terminal's phased array and decides
+when a beam should hand over to another satellite. The beamformer streams one
+triple of samples (Σ, ΔAz, ΔEl) per cycle. For each beam we despread the
+satellite's pilot over ``LANES`` delay lanes, derotate and sum eight segments
+coherently, form a monopulse error per axis, and close a PI loop that sends
+azimuth and elevation corrections to the array controller. A ranker scores up
+to 32 candidate satellites and asks the demodulator for a handover when a
+better one is available.
+
+The block is one flat ASAP7 partition, ``bte_top``, closed at 1.0 GHz on
+``core_clk``. Its ports, registers and address map are in the interface
+specification (Ferberite-BTE interface). This document gives the behaviour,
+the arithmetic, the pipeline, the clocks and resets, and the floorplan. The
+reference model in ``model/`` implements the arithmetic of this document bit
+for bit.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 16 (even, 12 to 20)
+     - Σ delay lanes
+   * - ``SLICES``
+     - (``LANES`` + 2) / 2 = 9
+     - two-lane slices, one segment-store macro each; the eastern one holds
+       the ΔAz and ΔEl prompt lanes
+   * - ``PROMPT``
+     - ``LANES`` / 2 = 8
+     - Σ lane whose chip also drives the Δ lanes
+   * - beams
+     - 8
+     - bursts carry a 3-bit beam index
+   * - segments per frame
+     - 8
+     - one burst of 16 triples per segment, 128 samples per frame
+   * - candidates
+     - 32
+     - satellites known to the ranker
+   * - pilot
+     - 128 chips per candidate
+     - 4,096 chips in the pilot replica memory
+
+At the full input rate the eight beams share the port, so each beam completes
+a frame every 8 x 8 x 16 = 1,024 cycles, which is the pointing update interval.
+
+
+Data flow
+---------
+
+A burst of 16 triples becomes segment ``s`` of its beam, where ``s`` is the
+beam's own segment counter. After segment 7 has been written to the segment
+store, the combine reads the eight segments back, derotates each by the beam's
+NCO phase and sums them. The prompt Σ sum and the two Δ sums go to the
+monopulse unit and the loop filter, which produce one steering word per frame.
+All Σ lane sums go to the measurement stage, which writes SINR, delay and
+Doppler residuals for the frame's candidate into the candidate state. Every
+eighth measurement starts a ranker pass.
+
+Burst framing
+~~~~~~~~~~~~~
+
+Every ``beam_`` input is registered at the port with no logic ahead of it. The
+next stage makes each 12-bit component symmetric, so -2048 becomes -2047 and
+every other value passes unchanged. The framing rules, applied to triples with
+``beam_valid`` high, are:
+
+* A triple with ``beam_first`` high starts a burst of the beam on
+  ``beam_index``. The beam index of later triples is ignored.
+* The sixteenth triple of a burst completes it.
+* A triple with ``beam_first`` high while a burst is open cuts that burst
+  short. The short burst is counted in ``SHORT_BURSTS``.
+* A triple with ``beam_first`` low while no burst is open is dropped and
+  counted in ``STRAY_TRIPLES``.
+* Triples may be spaced by idle cycles, and beams may arrive in any order.
+
+A completed or short burst is spilled and written to the segment store as the
+beam's current segment, and the beam's segment counter then advances. A short
+burst therefore uses up its segment position, so the following bursts stay
+aligned with the pilot, and it marks its frame invalid. An invalid frame
+still produces a steering word, with zero error and the loop held, but no
+measurement. After ``core_rst_n`` every segment counter is 0, so the first
+burst of each beam after reset is its segment 0.
+
+Frame context
+~~~~~~~~~~~~~
+
+When the first triple of a beam's segment 0 is accepted, the beam's frame
+context is latched from the ephemeris prediction table and the registers:
+
+* the candidate index of the prediction (``cand``),
+* the predicted Doppler step (24 bits) and delay (24 bits),
+* the prediction's ready flag,
+* the beam's probe bit from ``CONTROL``,
+* the frame time ``timestamp[25:10]``, taken from ``demod_timestamp`` as
+  registered on the same clock edge as that triple.
+
+In the same cycle the ephemeris unit is asked to evaluate a new prediction for
+the beam at that timestamp (see `Ephemeris`_). The new prediction is used from
+the beam's next frame on. The serving candidate register is therefore read
+once per frame, and a frame never mixes two candidates. A frame whose context
+was latched from a prediction that is not ready (the first frame of each beam
+after reset) is invalid.
+
+The context latched at segment 0 is used by the pilot for segments 0 to 7.
+The combine, the NCO and the measurement take the beam's context as it stands
+at W (defined under `Pipeline and pointing latency`_). The two differ only
+when a short segment 7 is cut by the same beam's next segment 0, and that
+frame is invalid.
+
+Pilot and chip window
+~~~~~~~~~~~~~~~~~~~~~
+
+Chips are QPSK symbols on the axes, ``j^x`` for a 2-bit code ``x``. Word ``w``
+of the pilot memory holds chips ``16w`` to ``16w + 15``, chip ``16w + i`` in
+bits ``[2i+1:2i]``. Candidate ``c`` owns words ``8c`` to ``8c + 7`` and its
+128 chips repeat with period 128.
+
+For a burst of segment ``s`` with context candidate ``c`` and code offset
+``o = delay[14:8]`` (the predicted delay in whole chips, modulo 128), triple
+``k`` (0 to 15) of lane ``d`` uses chip::
+
+    q     = (o + 16*s + k + d) mod 128
+    code  = chip[128*c + q]
+
+The ΔAz and ΔEl lanes use the chip of lane ``PROMPT``. A burst needs
+``15 + LANES`` chips starting at ``q0 = (o + 16*s) mod 128``, so the pilot
+unit reads ceil((30 + ``LANES``)/16) consecutive words (3 up to ``LANES`` =
+18, 4 at 20), wrapping within the candidate's eight words, at the first triple
+of the burst. The sample path is delayed so that triple 0 meets its chips.
+The model tests the window at every even ``LANES`` from 12 to 20 and every
+start offset.
+
+Correlator
+~~~~~~~~~~
+
+Each lane accumulates the product of the sample with the conjugate chip, which
+is a negate and a swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - chip
+     - I added
+     - Q added
+   * - 0
+     - 1
+     - I
+     - Q
+   * - 1
+     - j
+     - Q
+     - -I
+   * - 2
+     - -1
+     - -I
+     - -Q
+   * - 3
+     - -j
+     - -Q
+     - I
+
+Σ lanes use the Σ sample, the two Δ lanes the ΔAz and ΔEl samples. The
+accumulators are 16 bits per component. Sixteen symmetric 12-bit samples sum
+to at most 32,752 in magnitude, so they never wrap. At the end of a burst, or
+when it is cut short, the sums are spilled and the accumulators restart with
+the next burst's first product.
+
+Segment store
+~~~~~~~~~~~~~
+
+Slice ``n`` writes one 64-bit entry per segment at address
+``{beam, segment}``: ``[15:0]`` I and ``[31:16]`` Q of its western lane,
+``[47:32]`` I and ``[63:48]`` Q of its eastern lane. Σ lanes 0 to ``LANES``-1
+lie in slices 0 to ``SLICES``-2 in lane order from the west. The eastern slice
+holds ΔAz in its western and ΔEl in its eastern lane. Every write is a whole
+entry (``wmask_in`` tied high).
+
+NCO and derotation
+~~~~~~~~~~~~~~~~~~
+
+Each beam has a 24-bit phase accumulator ``phase[b]``, 0 after reset. The
+step is the frame's Doppler step in units of 2^-24 turn per segment. Segment
+``s`` is derotated by the angle::
+
+    theta(s) = (phase[b] + s*step) mod 2^24
+    a        = theta(s)[23:16]
+    C        = COS[a],  S = SIN[a]
+    I'       = (I*C + Q*S) >>> 11
+    Q'       = (Q*C - I*S) >>> 11
+
+``COS[a]`` and ``SIN[a]`` are 2047 cos(2 pi a/256) and 2047 sin(2 pi a/256),
+rounded half away from zero, as 12-bit signed values. ``>>>`` is an arithmetic
+shift (rounding towards minus infinity) throughout this document. After the
+frame is read, ``phase[b]`` advances by ``8*step``. The phase advances for
+invalid frames too, and not for dropped ones. The NCO tables are generated
+with the reference model (``model/tables.py``).
+
+Coherent sum and measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane sums its eight derotated segments into a 20-bit complex value
+(``I_d``, ``Q_d``). The prompt lane also keeps the sum of segments 0 to 3,
+``A``, and ``B`` is the full sum less ``A``. The measurement is:
+
+.. code-block:: text
+
+   P_d       = (I_d >>> 4)^2 + (Q_d >>> 4)^2          lane power, d = 0..LANES-1
+   peak      = the lowest d with the largest P_d
+   noise     = sum over d of P_d, less P_peak
+   L(x)      = 0 for x = 0, else 8*m + f, where m is the index of the
+               leading one of x and f the three bits below it (zero-filled)
+   sinr      = clamp(L(P_peak) - L(noise), -128, 127)
+   delay_res = peak - PROMPT
+   cross     = (B_Q >>> 4)*(A_I >>> 4) - (B_I >>> 4)*(A_Q >>> 4)
+   dop_res   = clamp(cross >>> 12, -32768, 32767)
+
+For a valid frame, bits ``[47:0]`` of candidate ``cand``'s row in the
+candidate state are written with ``sinr`` in ``[7:0]``, ``delay_res`` in
+``[15:8]``, ``dop_res`` in ``[31:16]`` and the frame time in ``[47:32]``, and
+the candidate's measurement valid flag is set. The write takes place on clock
+edge W+40.
+
+Monopulse
+~~~~~~~~~
+
+With Σ the prompt lane's sum and Δ the ΔAz or ΔEl sum, each reduced to 16
+bits by ``>>> 4``:
+
+.. code-block:: text
+
+   den   = S_I^2 + S_Q^2                                  32 bits, unsigned
+   num   = D_I*S_I + D_Q*S_Q                              signed
+   m     = index of the leading one of den
+   idx   = bits [30:23] of (den << (31 - m))
+   r     = floor(131072 / (256 + idx))                    256 to 512
+   e     = clamp(num*r >>> (m - 4), -32768, 32767)       left shift when m < 4
+
+``e`` is Re(ΔΣ*)/|Σ|² in units of 2^-13. When ``den`` is below
+``POWER_THRESHOLD`` (or zero) the frame is weak: both errors are 0 and the loop
+is held.
+
+Loop filter
+~~~~~~~~~~~
+
+Each beam and axis keeps a 24-bit integrator, 0 after reset. With the beam's
+gains ``kp`` and ``ki`` (8-bit unsigned, from ``BEAM`` registers) and error
+``e``:
+
+.. code-block:: text
+
+   integ = clamp(integ + e*ki, -2^23, 2^23 - 1)     skipped when the loop is held
+   corr  = clamp((e*kp >>> 6) + (integ >>> 8), -32768, 32767)
+
+A held loop (weak or invalid frame, or probe) uses ``e`` = 0 and leaves
+``integ`` unchanged. Every frame that is read by the combine gives a steering
+word ``{beam, corr_az, corr_el}``, except a probe frame, which gives none.
+
+Probe frames let software measure a candidate that no beam serves: it sets the
+beam's probe bit and serving candidate, waits for the beam's next two frames
+(the first evaluates the prediction, the second measures), and restores both.
+The steering words of that beam pause meanwhile.
+
+Ephemeris
+~~~~~~~~~
+
+Candidate ``c`` owns ephemeris rows ``4c`` to ``4c + 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bits [23:0]
+     - bits [47:24]
+     - bits [63:48]
+   * - 4c
+     - t_ref[23:0]
+     - t_ref[47:24]
+     - unused
+   * - 4c+1
+     - f0 (Doppler, signed)
+     - f1 (signed)
+     - unused
+   * - 4c+2
+     - g0 (delay, signed)
+     - g1 (signed)
+     - unused
+   * - 4c+3
+     - f2 (signed)
+     - g2 (signed)
+     - unused
+
+An evaluation for beam ``b`` at timestamp ``t`` uses ``c`` = the beam's serving
+candidate register at the request. If candidate ``c``'s set is pending, the
+beam's prediction is left as it stands. Otherwise, with ``>>`` and ``>>>``
+rounding towards minus infinity:
+
+.. code-block:: text
+
+   dt      = clamp(((t - t_ref) mod 2^48, as signed 48-bit) >>> 10, 0, 65535)
+   h       = ((f2*dt >>> 16) + f1)*dt >>> 16
+   doppler = clamp(h + f0, -2^23, 2^23 - 1)
+   h       = ((g2*dt >>> 16) + g1)*dt >>> 16
+   delay   = clamp(h + g0, -2^23, 2^23 - 1)
+
+and the prediction table entry of beam ``b`` becomes ``{ready, c, doppler,
+delay}``. After reset every entry holds ready 0, candidate 0 and zeros.
+Requests wait in one bit per beam and are served in ascending beam order, one
+evaluation at a time, within 24 cycles each.
+
+The commit of row ``4c`` over AHB sets candidate ``c``'s pending mark and the
+commit of row ``4c + 3`` clears it, so software rewrites a set in row order
+and the engine never evaluates a half-written set.
+
+Ranker
+~~~~~~
+
+A pass starts after every eighth measurement write since reset or the previous
+pass. It reads the 32 candidate rows in ascending order, one a cycle, starting
+with the cycle after that write. ``now`` is the frame time of the eighth
+measurement. Candidate ``i`` is eligible when its configuration enable bit
+(``[63]``) is set, its measurement valid flag is set, and
+``(now - time_i) mod 2^16`` is at most ``MAX_AGE``. Its score is the 18-bit
+signed value::
+
+   score = 16*sinr + bias - (|dop_res| >> dop_shift) - delay_weight*|delay_res|
+
+with ``bias`` the signed 15-bit field ``[62:48]`` of its row and the shift and
+weight from ``RANK_CONFIG``. Eligible candidates are inserted into a list of
+eight, sorted by descending score. A candidate goes ahead of the first entry
+with a strictly lower score, so ties keep ascending candidate order, and
+whatever falls off the eighth place is lost. A read of a row in the cycle in
+which the measurement of that row is written returns the new measurement.
+
+When the pass ends, the list is copied to the ``BEST`` registers and each beam
+``b`` whose handover enable bit is set is checked in ascending order:
+
+* ``best`` is the first list entry whose candidate no other beam's serving
+  register names.
+* A request ``(b, best)`` is raised if ``best`` exists and differs from the
+  beam's serving candidate ``c``, and either ``c`` is not in the list or
+  ``score(best) > score(c) + HYSTERESIS``.
+* A request equal to the last one raised for the beam is not repeated. A write
+  to the beam's ``BEAM`` register forgets the last request.
+
+Requests leave on the north port one per cycle, ``demod_handover_valid`` high
+for one cycle, in beam order. Serving and enable registers are read when the
+pass ends. Software answers a request by writing the new serving candidate,
+which takes effect from the beam's second frame after the write (see `Frame
+context`_).
+
+Measurement valid flags are cleared by reset, by a write of the candidate's
+configuration and by ``MEAS_VALID`` writes. A newly enabled candidate is
+therefore never ranked on stale or power-up contents.
+
+
+Pipeline and pointing latency
+-----------------------------
+
+Let E be the ``core_clk`` edge that registers the last triple of a beam's
+segment 7 at the port, and W the edge that writes that segment into the
+segment store. Every slice writes on the same edge, because samples, chips,
+the segment address and the NCO terms reach every slice through the same
+number of register stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E
+     - last triple registered at the port
+   * - E+1
+     - symmetric clamp and framing
+   * - E+2 to E+8
+     - sample delay line, matching the pilot read (address, macro, data
+       register and window alignment for up to four words)
+   * - E+9 to E+11
+     - broadcast tree to the slices (root, middle, leaf)
+   * - E+12
+     - accumulate, spill register loaded
+   * - W = E+13
+     - segment written in every slice
+   * - W to W+7
+     - read addresses for segments 0 to 7 loaded
+   * - W+2 to W+9
+     - read data registered
+   * - W+5 to W+12
+     - derotated (three stages)
+   * - W+13
+     - coherent sums final
+   * - W+15
+     - prompt Σ sum and Δ sums at the monopulse unit (two stages east)
+   * - W+23
+     - monopulse errors registered (products, normalise, reciprocal, scale)
+   * - W+25
+     - steering word registered (integrator, then proportional sum)
+   * - W+26
+     - steering FIFO entry written
+   * - W+27
+     - FIFO write pointer (Gray) registered
+   * - W+40
+     - measurement written to the candidate state
+
+The read of all eight segments after W keeps the read port away from the
+write of segment 7. A frame whose W comes less than 16 cycles after the W of
+the previous frame that was read is dropped and counted in
+``FRAMES_DROPPED``. Full bursts are at least 16 cycles apart, so this happens
+only with short bursts. A segment write to the beam under readout during
+W+1 to W+8 makes that frame invalid.
+
+The crossing into ``steer_clk`` adds the 1.0 ns transit bound of the pointer
+and three ``steer_clk`` edges (two synchroniser stages and the output
+register). The pointing latency, from W to the ``steer_clk`` edge that
+registers ``steer_valid``, is therefore between 27 + 6.4 = 33.4 ns and
+27 + 1.0 + 9.6 = 37.6 ns, against the 40 ns limit. The testbench measures it
+at the ports as the time from E to that edge, less 13 ns.
+
+
+Memories and access order
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - engine use
+     - AHB use
+   * - segment store (``SLICES``)
+     - fakeregfile_64x64, 1R1W
+     - write at spill, eight reads per frame
+     - none
+   * - candidate state
+     - fakeregfile_64x64, 1R1W
+     - measurement write (mask ``[47:0]``), 32 reads per pass
+     - read, configuration write (mask ``[63:48]``)
+   * - ephemeris
+     - fakeram7_128x64, single port
+     - four reads per evaluation
+     - read, write
+   * - pilot replica
+     - fakeram7_256x32, single port
+     - three or four reads per burst
+     - read, write
+
+The engine has priority on every port. An AHB access waits for a cycle in
+which the engine does not use the port it needs, and the engine leaves at
+least half of every port's cycles free, so it waits a few cycles at most. A
+read in the same cycle as a write to the same row of the candidate state
+returns the new data, for the ranker and for AHB alike. The AHB write port of
+the candidate state writes only the configuration bits, and the engine only
+the measurement bits, so their order is free. The order of an AHB access and
+an engine access to the other memories is the order in which they are issued.
+Every macro input comes from a register and every read is registered on the
+next edge.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.0 ns
+     - everything not listed below
+   * - ``hclk``
+     - 4.0 ns, asynchronous
+     - the AHB slave and its half of the request handshake
+   * - ``steer_clk``
+     - 3.2 ns, asynchronous to both
+     - the FIFO read side and the steering outputs
+   * - ``scan_clk``
+     - 10 ns, shift mode only
+     - every tree, through ``bte_clock_mux``
+
+In ``func``, ``scan_mode`` and ``scan_enable`` are 0. In ``shift``,
+``scan_mode`` is 1, every clock tree is driven by ``scan_clk`` and
+``scan_enable`` is free.
+
+Crossings
+~~~~~~~~~
+
+There are two. AHB requests reach ``core_clk`` by a four-phase handshake
+(request flag, acknowledge flag) whose address, data and response registers
+are held while the flags cross. Steering words reach ``steer_clk`` through an
+eight-entry FIFO with Gray pointers. Flags and pointers cross through two-flop
+``bte_sync`` stages, with a 1.0 ns ``set_max_delay`` and the hold check cut.
+
+Resets
+~~~~~~
+
+ASAP7 has no scan flop with an asynchronous clear, so ordinary logic resets
+synchronously. Each reset pin is released through a ``bte_reset_sync`` in its
+own domain, whose output asserts at once and releases after two edges, and
+ordinary logic takes it through one more register per region.
+``ahb_hresetn`` is released on an ``hclk`` edge, so the AHB front end takes
+it through a single register and accepts a transfer in the first cycle after
+it rises.
+
+The crossing state must never change under a domain that is still sampling
+it. Each side of a crossing therefore also receives its partner's reset pin
+through a ``bte_sync`` (assertion and release both synchronised), and:
+
+#. While its own reset or its partner's synchronised reset is asserted, a side
+   starts no crossing action: no FIFO read or write, no new request and no
+   acknowledge.
+#. While its partner's synchronised reset is asserted, a side clears its
+   crossing state synchronously.
+#. A side that is itself in reset clears its own crossing state only after its
+   reset has been asserted for a fixed number of its own cycles, long enough
+   for the partner to have blocked: 12 ``core_clk`` cycles, 2 ``steer_clk``
+   cycles, 1 ``hclk`` cycle.
+
+So the flags and pointers stay steady until the live side has stopped looking
+at them, and both sides come out of reset cleared. The held address, data and
+FIFO entry registers are never reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - in ``core_clk``
+     - in ``hclk``
+     - in ``steer_clk``
+     - what it must cover
+   * - ``core_rst_n``
+     - 16 ns
+     - 16
+     - 4
+     - 5
+     - 12-cycle crossing clear delay, two sync stages and the region register;
+       the AHB side and the steering side seeing it
+   * - ``steer_rst_n``
+     - 12.8 ns
+     - 12
+     - 3
+     - 4
+     - the core side blocking (three core edges) before the 2-cycle clear
+       delay ends, and the output registers clearing
+   * - ``ahb_hresetn``
+     - 12 ns
+     - 12
+     - 3
+     - 3
+     - the core side blocking before the 1-cycle clear delay ends, and the
+       front-end register
+
+Reset behaviour of each domain alone:
+
+* ``core_rst_n``: the engine's state, counters and registers return to their
+  reset values. Triples are ignored, no steering word is written, and the AHB
+  slave answers ERROR from the second ``hclk`` edge after it sees the reset
+  until the core side is out of reset. A transfer waiting for the core ends
+  with ERROR. Steering words still in the FIFO may leave until the steering
+  side blocks (at most three ``steer_clk`` edges), and the rest are discarded.
+  Memories keep their contents, and ephemeris pending marks and measurement
+  valid flags are cleared.
+* ``steer_rst_n``: the outputs go low and the FIFO is emptied. The words that
+  it held and every word that the loop filter produces while the core side
+  is blocked are counted in ``STEER_WORDS_LOST``. The engine runs on.
+* ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. A
+  request that has already reached the core side is carried out and its
+  response discarded, so a write is done whole or not at all. A transfer
+  issued before the core side has released the handshake waits.
+
+Clock gates
+~~~~~~~~~~~
+
+``bte_clock_gate`` wraps the kit's ICG with ``scan_enable`` as test enable.
+There is one gate per slice at its tap (enabled while a burst or a readout is
+in its pipeline) and one each on the combine's measurement stage, the
+monopulse unit with the loop filter, the ranker, the ephemeris unit and the
+NCO, each enabled while its unit has work. A gated unit must still see every
+event addressed to it: the enable is asserted at least one cycle before it.
+
+
+Floorplan and clocking
+----------------------
+
+The outline is a 5:1 strip between the beamformer (south) and the demodulator
+(north), about 346 by 69 µm at the start. It comes from about 9,400 µm² of
+cells after scan at 52% utilisation, plus the twelve macros with their pin
+channels and halos, and it is fixed from the first synthesis at RTL freeze.
+Utilisation is cell area over the row area outside macros and their halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - length
+     - contents
+   * - configuration
+     - 21%, about 73 µm
+     - AHB pins and slave, ephemeris, candidate state and pilot macros,
+       ephemeris unit, ranker, registers, NCO; demodulator and scan pins on
+       the north edge
+   * - slices
+     - 72%, about 249 µm
+     - ``SLICES`` slices of about 27 µm, beam pins and ``core_clk`` on the
+       south edge at the middle
+   * - pointing
+     - 7%, about 24 µm
+     - measurement stage, monopulse, loop filter, steering FIFO and
+       ``steer_clk`` logic, steering pins
+
+Each macro sits against the north core edge with its pin edge (M4, west side
+in orientation N) facing its own logic and a pin channel of about 5 µm kept
+free of cells. A slice's 64-bit write and read buses stay within its 27 µm.
+The broadcast tree has its root at the beam port registers in the middle of
+the slice region, and no stage drives more than about 60 µm of wire, so three
+stages reach the farthest slice (125 µm).
+
+``core_clk`` enters at the middle of the south edge and runs along a trunk on
+M6 and M7 built from SLVT clock cells, with one tap per slice and per region.
+Each slice's clock gate sits at its tap, so gated and free leaves have the
+same depth. The latency budget at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget at SS
+   * - input buffer and ``bte_clock_mux``
+     - 60 ps
+   * - trunk to the farthest tap (about 175 µm)
+     - 130 ps
+   * - clock gate at the tap
+     - 50 ps
+   * - leaf tree (two levels)
+     - 80 ps
+   * - margin
+     - 30 ps
+   * - total
+     - 350 ps
+
+The macros need 50 ps of hold on every input at every corner, while the clock
+buffers speed up at FF by a factor of about 0.58. Their clock pins are
+therefore planned 50 ps early at FF, which is about 85 ps early at SS. The
+skew plan of the first routed database gives every offset at both corners.
+
+Power
+-----
+
+The grid is a mesh on M8 and M9 over the whole strip, M5 straps over every
+macro, and the standard-cell rails. The chip's power bumps are assumed on a
+50 µm pitch with 16 µm square pads, and the IR-drop feed points lie on the M9
+straps under each pad. The block draws about 35 mW (1.5 W/mm²), of which
+1.5 mW per SRAM is an estimate from the macros' typical-only views. The
+static drop limit is 2.5% per rail.
