@@ -212,7 +212,9 @@ addresses). SEQ is treated as NONSEQ, and the slave never splits a burst.
    * - NONSEQ or SEQ to a mapped, permitted address
      - one or more wait states while the request crosses into ``core_clk``,
        then OKAY (with ``ahb_hrdata`` for a read)
-   * - wrong size or alignment, unmapped address, write to a read-only
+   * - wrong size or alignment, unmapped address (including unlisted
+       register addresses), write to ``ID``, ``PENDING``, ``STATUS``,
+       ``BEST`` or a candidate row's low word
      - ERROR: one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high,
        then one with both high
    * - any transfer while ``core_clk`` logic is in reset
@@ -322,7 +324,8 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``RANK_CONFIG``
      - RW
      - 0
-     - [15:0] ``HYSTERESIS``, [19:16] dop_shift, [23:20] delay_weight
+     - [15:0] ``HYSTERESIS`` (unsigned), [19:16] dop_shift, [23:20]
+       delay_weight
    * - 0x010
      - ``MAX_AGE``
      - RW
@@ -427,10 +430,11 @@ Where requests meet
    * - counters
      - AHB clear against increment in the same cycle
      - the clear wins
-   * - ``MEAS_VALID``
-     - AHB clear against a measurement write of the same candidate in the
-       same cycle
-     - the measurement wins and the flag stays set
+   * - ``MEAS_VALID`` or configuration write
+     - AHB clear against a measurement of the same candidate, in the same
+       cycle or still in the pipeline
+     - the clear wins: the measurement is discarded and the flag stays
+       clear
    * - steering FIFO
      - loop filter write with the FIFO full
      - the word is dropped and counted in ``STEER_WORDS_LOST``

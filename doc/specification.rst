@@ -101,10 +101,11 @@ Frame context
 When the first triple of a beam's segment 0 is accepted, the beam's frame
 context is latched from the ephemeris prediction table and the registers:
 
-* the candidate index of the prediction (``cand``),
+* the candidate index of the prediction (``cand``) and the probe bit that
+  was latched with it,
 * the predicted Doppler step (24 bits) and delay (24 bits),
 * the prediction's ready flag,
-* the beam's probe bit from ``CONTROL``,
+* the candidate's clear generation (see `Ranker`_),
 * the frame time ``timestamp[25:10]``, taken from ``demod_timestamp`` as
   registered on the same clock edge as that triple.
 
@@ -115,11 +116,11 @@ once per frame, and a frame never mixes two candidates. A frame whose context
 was latched from a prediction that is not ready (the first frame of each beam
 after reset) is invalid.
 
-The context latched at segment 0 is used by the pilot for segments 0 to 7.
-The combine, the NCO and the measurement take the beam's context as it stands
-at W (defined under `Pipeline and pointing latency`_). The two differ only
-when a short segment 7 is cut by the same beam's next segment 0, and that
-frame is invalid.
+The context latched at segment 0 belongs to the frame. The pilot uses it for
+segments 0 to 7, and it travels with segment 7, together with the frame's
+invalid mark, through the pipeline to the NCO, the combine, the monopulse
+unit, the loop filter and the measurement. A beam's next frame may start in
+the cycle after its segment 7 ends without disturbing it.
 
 Pilot and chip window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +141,10 @@ The ΔAz and ΔEl lanes use the chip of lane ``PROMPT``. A burst needs
 ``15 + LANES`` chips starting at ``q0 = (o + 16*s) mod 128``, so the pilot
 unit reads ceil((30 + ``LANES``)/16) consecutive words (3 up to ``LANES`` =
 18, 4 at 20), wrapping within the candidate's eight words, at the first triple
-of the burst. The sample path is delayed so that triple 0 meets its chips.
+of the burst, on fixed edges after it. The sample path is delayed so that
+triple 0 meets its chips. When a burst is cut short, the words it has not
+read yet are not read, so the next burst gets its own fixed edges. Its chips
+are then wrong, but its frame is invalid anyway.
 The model tests the window at every even ``LANES`` from 12 to 20 and every
 start offset.
 
@@ -270,10 +274,14 @@ A held loop (weak or invalid frame, or probe) uses ``e`` = 0 and leaves
 ``integ`` unchanged. Every frame that is read by the combine gives a steering
 word ``{beam, corr_az, corr_el}``, except a probe frame, which gives none.
 
-Probe frames let software measure a candidate that no beam serves: it sets the
-beam's probe bit and serving candidate, waits for the beam's next two frames
-(the first evaluates the prediction, the second measures), and restores both.
-The steering words of that beam pause meanwhile.
+Probe frames let software measure a candidate that no beam serves. The probe
+bit is latched with the prediction request, like the serving candidate, so
+the frames that use the probed candidate's prediction are exactly the probe
+frames. Software sets the beam's probe bit and serving candidate in one write
+sequence, waits for the beam's next two frames (the first evaluates the
+prediction, the second measures), and restores both. The steering words of
+that beam pause for one frame, and the loop is held, and handover checks skip
+the beam while its probe bit is set.
 
 Ephemeris
 ~~~~~~~~~
@@ -305,9 +313,9 @@ Candidate ``c`` owns ephemeris rows ``4c`` to ``4c + 3``:
      - unused
 
 An evaluation for beam ``b`` at timestamp ``t`` uses ``c`` = the beam's serving
-candidate register at the request. If candidate ``c``'s set is pending, the
-beam's prediction is left as it stands. Otherwise, with ``>>`` and ``>>>``
-rounding towards minus infinity:
+candidate register and the beam's probe bit from ``CONTROL`` at the request,
+which happens in the cycle after the edge that accepted the first triple of
+segment 0. With ``>>`` and ``>>>`` rounding towards minus infinity:
 
 .. code-block:: text
 
@@ -317,25 +325,37 @@ rounding towards minus infinity:
    h       = ((g2*dt >>> 16) + g1)*dt >>> 16
    delay   = clamp(h + g0, -2^23, 2^23 - 1)
 
-and the prediction table entry of beam ``b`` becomes ``{ready, c, doppler,
-delay}``. After reset every entry holds ready 0, candidate 0 and zeros.
-Requests wait in one bit per beam and are served in ascending beam order, one
-evaluation at a time, within 24 cycles each.
+and the prediction table entry of beam ``b`` becomes ``{ready, c, probe,
+doppler, delay}``. After reset every entry holds ready 0, candidate 0 and
+zeros. An evaluation takes at most 16 cycles. A request that arrives while an
+evaluation is running waits in a single buffer with its beam, timestamp,
+candidate and probe bit, and a later request replaces it, so the replaced
+beam keeps its prediction. Full bursts are 16 cycles apart, so this happens
+only with short bursts.
 
 The commit of row ``4c`` over AHB sets candidate ``c``'s pending mark and the
-commit of row ``4c + 3`` clears it, so software rewrites a set in row order
-and the engine never evaluates a half-written set.
+commit of row ``4c + 3`` clears it, so software rewrites a set in row order.
+The mark is sampled after the last row of the set has been read, and the
+result is discarded, leaving the beam's prediction as it stands, if the mark
+is set then or any row of the set was committed during the evaluation. The
+engine therefore never uses a half-written set. Pending marks are not cleared
+by ``core_rst_n``, so a rewrite cut by a core reset stays protected. They are
+unknown at power-up, and software writes row ``4c + 3`` of every candidate
+after power-up.
 
 Ranker
 ~~~~~~
 
 A pass starts after every eighth measurement write since reset or the previous
 pass. It reads the 32 candidate rows in ascending order, one a cycle, starting
-with the cycle after that write. ``now`` is the frame time of the eighth
-measurement. Candidate ``i`` is eligible when its configuration enable bit
-(``[63]``) is set, its measurement valid flag is set, and
-``(now - time_i) mod 2^16`` is at most ``MAX_AGE``. Its score is the 18-bit
-signed value::
+with the cycle after that write, and measurement writes during a pass count
+towards the next. ``now`` is the frame time of the eighth measurement, and a
+candidate's age is ``now - time_i`` as a signed 16-bit value, a negative age
+counting as 0. Candidate ``i`` is eligible when its configuration enable bit
+(``[63]``) is set, its measurement valid flag is set, and its age is at most
+``MAX_AGE``. A candidate whose age exceeds ``MAX_AGE`` has its valid flag
+cleared by the pass, so a measurement never comes back when the frame time
+wraps. The score is the 18-bit signed value::
 
    score = 16*sinr + bias - (|dop_res| >> dop_shift) - delay_weight*|delay_res|
 
@@ -347,13 +367,14 @@ whatever falls off the eighth place is lost. A read of a row in the cycle in
 which the measurement of that row is written returns the new measurement.
 
 When the pass ends, the list is copied to the ``BEST`` registers and each beam
-``b`` whose handover enable bit is set is checked in ascending order:
+``b`` whose handover enable bit is set and whose probe bit is clear is checked
+in ascending order:
 
 * ``best`` is the first list entry whose candidate no other beam's serving
   register names.
 * A request ``(b, best)`` is raised if ``best`` exists and differs from the
   beam's serving candidate ``c``, and either ``c`` is not in the list or
-  ``score(best) > score(c) + HYSTERESIS``.
+  ``score(best) > score(c) + HYSTERESIS`` (unsigned).
 * A request equal to the last one raised for the beam is not repeated. A write
   to the beam's ``BEAM`` register forgets the last request.
 
@@ -364,8 +385,14 @@ which takes effect from the beam's second frame after the write (see `Frame
 context`_).
 
 Measurement valid flags are cleared by reset, by a write of the candidate's
-configuration and by ``MEAS_VALID`` writes. A newly enabled candidate is
-therefore never ranked on stale or power-up contents.
+configuration, by ``MEAS_VALID`` writes and by a pass that finds them too
+old. Each candidate also has a 3-bit clear generation, which a configuration
+write or a ``MEAS_VALID`` clear advances. A frame latches its candidate's
+generation at segment 0, and its measurement is discarded if the generation
+has moved on by the write (a clear in the cycle of the write counts), so a
+measurement taken under an old configuration never sets the flag again. A
+newly enabled candidate is therefore never ranked on stale or power-up
+contents, unless software clears one candidate eight times within a frame.
 
 
 Pipeline and pointing latency
@@ -459,8 +486,10 @@ Memories and access order
      - read, write
 
 The engine has priority on every port. An AHB access waits for a cycle in
-which the engine does not use the port it needs, and the engine leaves at
-least half of every port's cycles free, so it waits a few cycles at most. A
+which the engine does not use the port it needs. With bursts of 16 triples
+the engine leaves at least half of every port's cycles free, so an access
+waits a few cycles at most. A stream of very short bursts can keep the pilot
+port busy, and AHB then waits until the stream pauses. A
 read in the same cycle as a write to the same row of the candidate state
 returns the new data, for the ranker and for AHB alike. The AHB write port of
 the candidate state writes only the configuration bits, and the engine only
@@ -512,13 +541,16 @@ ASAP7 has no scan flop with an asynchronous clear, so ordinary logic resets
 synchronously. Each reset pin is released through a ``bte_reset_sync`` in its
 own domain, whose output asserts at once and releases after two edges, and
 ordinary logic takes it through one more register per region.
-``ahb_hresetn`` is released on an ``hclk`` edge, so the AHB front end takes
-it through a single register and accepts a transfer in the first cycle after
-it rises.
+``ahb_hresetn`` is released on an ``hclk`` edge, so the AHB front end uses it
+directly as a synchronous reset, timed as an ``hclk`` input. The address phase
+sampled on the first edge after it rises is therefore taken.
 
 The crossing state must never change under a domain that is still sampling
-it. Each side of a crossing therefore also receives its partner's reset pin
-through a ``bte_sync`` (assertion and release both synchronised), and:
+it. Each side of a crossing therefore also receives its partner's reset
+through a ``bte_sync`` (assertion and release both synchronised). The partner's
+reset is the output of the partner's ``bte_reset_sync`` (for the AHB side, the
+front end's reset), so a side resumes only once its partner is itself out of
+reset. Then:
 
 #. While its own reset or its partner's synchronised reset is asserted, a side
    starts no crossing action: no FIFO read or write, no new request and no
@@ -573,15 +605,18 @@ Reset behaviour of each domain alone:
   until the core side is out of reset. A transfer waiting for the core ends
   with ERROR. Steering words still in the FIFO may leave until the steering
   side blocks (at most three ``steer_clk`` edges), and the rest are discarded.
-  Memories keep their contents, and ephemeris pending marks and measurement
+  Memories and ephemeris pending marks keep their contents, and measurement
   valid flags are cleared.
 * ``steer_rst_n``: the outputs go low and the FIFO is emptied. The words that
   it held and every word that the loop filter produces while the core side
   is blocked are counted in ``STEER_WORDS_LOST``. The engine runs on.
-* ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. A
-  request that has already reached the core side is carried out and its
-  response discarded, so a write is done whole or not at all. A transfer
-  issued before the core side has released the handshake waits.
+* ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
+  core side copies the address, data and direction of a request when it takes
+  it, and carries the access out whole, so a write is done whole or not at
+  all. If the AHB side is reset meanwhile, the access finishes without an
+  acknowledge. The core side takes a new request only when it has no access
+  in progress, and a transfer issued before the core side has released the
+  handshake waits.
 
 Clock gates
 ~~~~~~~~~~~
@@ -590,7 +625,8 @@ Clock gates
 There is one gate per slice at its tap (enabled while a burst or a readout is
 in its pipeline) and one each on the combine's measurement stage, the
 monopulse unit with the loop filter, the ranker, the ephemeris unit and the
-NCO, each enabled while its unit has work. A gated unit must still see every
+NCO, each enabled while its unit has work or its region reset is asserted,
+so that synchronous resets take effect. A gated unit must still see every
 event addressed to it: the enable is asserted at least one cycle before it.
 
 

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan and worked concrete cases through it. Each finding
+below changed the plan, and each names the test or run of this project that
+covers it. Severity is high where the block would fail a requirement or
+malfunction, and medium where a requirement was put at real risk. Bench runs
+are named as in the verification plan (Ferberite-BTE verification), model tests
+as in ``tests/test_model.py``, and flow runs as in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With every AHB input registered and no logic ahead, the slave could
+       not hold a NONSEQ read in a wait state, could not answer IDLE without
+       one, and could not start an ERROR in the first data-phase cycle.
+     - high
+     - AHB inputs may pass the address-phase decode ahead of the
+       ``ahb_hreadyout`` and ``ahb_hresp`` registers (1.9 ns of the 2.0 ns
+       budget). Outputs stay registered.
+     - bench run ``ahb`` with the protocol assertion on every ``hclk`` cycle
+   * - R2
+     - A two-flop synchroniser and a region register on ``hresetn`` kept the
+       slave in reset until the fourth edge, and the first NONSEQ of a master
+       released by the same reset completed with no data.
+     - high
+     - ``ahb_hresetn`` is released on an ``hclk`` edge and taken through one
+       register. A transfer meeting a crossing still in reset waits.
+     - bench runs ``reset_ahb``, ``reset_core`` and ``reset_steer``, each
+       with a write and read-back in the first cycle after the reset ends
+   * - R3
+     - A reset of one side moved a FIFO pointer that the other clock was
+       reading, so an empty FIFO showed 11 words and put an old steering word
+       out. The AHB handshake's held registers cleared under a capture in the
+       same way.
+     - high
+     - Synchronisers for every reset in every domain it crosses into, held
+       registers never reset, and the crossing-reset protocol of the
+       specification (Resets), which also settles case C1 below.
+     - bench runs ``reset_minimum`` (random start state, every phase of a
+       FIFO transfer and an AHB handshake) and ``reset_core``,
+       ``reset_steer``, ``reset_ahb``
+   * - R4
+     - With ``scan_enable`` held at 1 in ``shift``, OpenSTA passes no edge
+       through the ICGs, so the registers behind the clock gates went
+       untimed and their hold was never repaired.
+     - medium
+     - Only ``scan_mode`` is held by case analysis in ``shift``;
+       ``scan_enable`` stays free there and in the flow's constraints.
+     - placed shift-mode timing run, whose endpoint count includes the
+       registers behind every clock gate; sign-off hold in ``shift``
+   * - R5
+     - Software rewriting a serving candidate's four ephemeris rows mixed old
+       and new coefficients for about 120 ns, and one bad frame could raise a
+       handover. A 64-bit read could also straddle an engine write.
+     - medium
+     - A pending mark per candidate from the commit of the first row to that
+       of the fourth, during which the last prediction is kept, and a read
+       latch for the high half.
+     - bench run ``ahb`` (ephemeris rewrite mid-traffic, measurement rows
+       read while the engine writes them)
+   * - R6
+     - The pointing latency was counted from the last of nine staggered
+       macro writes and left out the crossing transit: 43.6 ns from the
+       first write at ``LANES`` = 16.
+     - medium
+     - Equal register stages to every slice so all macros write on one edge,
+       the core part budgeted at 26 cycles, and the 1.0 ns transit counted:
+       37.6 ns at worst.
+     - ``FIGURE pointing_latency_ns`` of bench run ``workload`` (goal at most
+       40.0) and bench runs ``phases_*``
+   * - R7
+     - At ``LANES`` = 20 a burst needs 35 chips, and start offsets 14 and 15
+       ran into a fourth pilot word, so the earliest lanes used stale chips.
+     - medium
+     - The pilot unit fetches ceil((30 + ``LANES``)/16) words per burst.
+     - model test ``test_chip_window_covers_burst`` (every even ``LANES`` from
+       12 to 20, every start offset) and the code offsets of bench run
+       ``workload``
+   * - R8
+     - The cell budget summed to 50,000 at synthesis while scan flops need
+       about 940 more, so utilisation would have started near 56%.
+     - medium
+     - About 52,500 cells at synthesis and a first outline of about 346 by
+       69 µm with 21% for the configuration region. The first synthesis
+       decides ``LANES`` and the outline.
+     - the first synthesis run's cell count by unit in ``runs/``
+   * - R9
+     - The farthest register lies about 225 µm from a root at the middle of
+       the south edge. An LVT tree came to 330 to 390 ps and an RVT one to
+       over 400 ps, against 350 ps.
+     - medium
+     - SLVT clock cells, one clock gate per slice at its tap, and a latency
+       budget per tree level in the specification.
+     - the clock tree run with the project's insertion, skew and skew-plan
+       measurements at SS and FF (not run yet)
+   * - R10
+     - A macro clock 50 ps early at SS is only about 29 ps early at FF, where
+       the macros' 50 ps hold binds, so every macro input needed a buffer.
+     - medium
+     - The offset is planned at 50 ps at FF (about 85 ps at SS), the skew
+       plan gives both corners, and ``wmask_in`` of the segment store is tied
+       high.
+     - sign-off hold at FF, the hold-buffer share and the skew-plan check
+       (not run yet)
+   * - IR
+     - No failing case: at about 1.5 W/mm² the static drop lies near the
+       2.5% limit unless the feed model is realistic.
+     - risk
+     - The specification states a 50 µm bump pitch and 16 µm pads, with feed
+       points on the M9 straps under each pad.
+     - sign-off IR drop on the first routed database (not run yet)
+
+Second review of the plan
+-------------------------
+
+These cases were found by reading the plan and the requirements. Each was
+settled in the specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``core_rst_n`` alone cleared the steering-side pointers asynchronously
+       while ``steer_clk`` logic sampled them. Their bits fell at different
+       times, the FIFO looked non-empty, and an old word could leave. An
+       ``ahb_hresetn`` alone could likewise let the core capture a false or
+       partial write.
+     - high
+     - Each side blocks on its partner's synchronised reset and clears its
+       crossing state synchronously, and a side in reset clears its own
+       crossing state only after a delay that outlasts the partner's
+       blocking. The minimum reset lengths include these steps.
+     - bench runs ``reset_minimum``, ``reset_core``, ``reset_steer`` and
+       ``reset_ahb``
+   * - C2
+     - A dropped short burst did not become a segment, so every later burst
+       of the beam was despread 16 chips off, or its slot kept the previous
+       frame's sum.
+     - high
+     - A short burst uses up its segment position and marks its frame
+       invalid. Every segment counter is 0 after reset.
+     - bench run ``bursts``
+   * - C3
+     - A serving-candidate write in mid-frame mixed two satellites' pilots
+       under one Doppler, or filed one candidate's measurement under another.
+     - high
+     - The prediction carries its candidate, and the frame latches both at
+       segment 0 and carries them through pilot, NCO, combine and
+       measurement.
+     - bench runs ``ranker`` and ``ahb`` (serving writes in mid-traffic)
+   * - C4
+     - The ranker used stale measurements of satellites that no beam served,
+       or power-up contents for new ones, and could ask for a handover to a
+       satellite below the horizon.
+     - high
+     - A valid flag and a frame time per candidate, cleared by reset and by a
+       configuration write, an age limit, and probe frames for measuring an
+       unserved candidate.
+     - bench runs ``ranker`` (age expiry, empty list) and ``loop`` (probe
+       frames)
