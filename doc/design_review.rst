@@ -176,3 +176,106 @@ settled in the specification and the reference model.
        unserved candidate.
      - bench runs ``ranker`` (age expiry, empty list) and ``loop`` (probe
        frames)
+
+Review of the changed plan
+--------------------------
+
+The specification changed the plan in several places (all eight segments are
+read after the write of segment 7, the frame context, short bursts, ranker
+triggering, measurement validity, probe frames, the crossing-reset protocol).
+It was reviewed again in the same way, by a reviewer who had only the
+requirements and the changed specification, and each fault found was settled
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A beam's next segment 0 one cycle after its segment 7 re-latched the
+       context before W, so the frame under readout used the next frame's
+       Doppler, candidate and ready flag.
+     - high
+     - The context belongs to the frame and travels with segment 7.
+     - bench run ``bursts`` (same beam back to back)
+   * - V2
+     - A pass out of step with the rounds read a measurement one frame time
+       newer than ``now``, whose unsigned age wrapped to 65,535, so a serving
+       candidate dropped out and a false handover followed.
+     - high
+     - Signed age, a negative age counting as 0.
+     - bench run ``ranker``
+   * - V3
+     - Clock gates opened only for work, so synchronous resets of gated
+       units never took effect.
+     - high
+     - Every gate is also enabled by its region reset.
+     - bench run ``reset_core`` and the four-state simulation after reset
+       (not written yet)
+   * - V4
+     - After ``ahb_hresetn``, the acknowledge of an old request completed
+       the next transfer, or an old access used a new held address.
+     - high
+     - The core copies the request, finishes it whole, acknowledges only if
+       the AHB side was not reset, and takes one request at a time.
+     - bench runs ``reset_ahb`` and ``reset_minimum``
+   * - V5
+     - A burst cut after one triple left its pilot reads in flight, so the
+       next burst needed six reads in five slots.
+     - high
+     - A cut burst's unread words are not read.
+     - bench run ``bursts``
+   * - V6
+     - Frame times wrap every 67.1 ms, so a measurement that was never
+       renewed became fresh again and could win a handover.
+     - high
+     - A pass clears the valid flag of every candidate older than
+       ``MAX_AGE``.
+     - bench run ``ranker`` (age expiry)
+   * - V7
+     - The probe bit was latched a frame before the prediction of the probed
+       candidate, so one frame closed the loop on the wrong satellite, and
+       a pass could raise a handover for the probing beam.
+     - medium
+     - The probe bit is latched with the prediction, and handover checks skip
+       probing beams.
+     - bench run ``loop`` (probe frames)
+   * - V8
+     - An evaluation that checked the pending mark before a commit of the
+       first row read the new time with old coefficients, and a core reset
+       cleared the marks of a half-written set.
+     - medium
+     - The mark is sampled after the last row read, a commit during the
+       evaluation discards it, and the marks survive ``core_rst_n``.
+     - bench run ``ahb`` (ephemeris rewrite mid-traffic)
+   * - V9
+     - The core resumed writing the FIFO before the steering side left reset,
+       and the first word arrived 42.2 ns after its W.
+     - medium
+     - Each side sees its partner's synchronised reset, not the pin.
+     - bench runs ``reset_steer`` and ``reset_minimum`` (latency of the first
+       words after the reset)
+   * - V10
+     - A measurement in flight set the valid flag again after software had
+       cleared it or rewritten the configuration.
+     - medium
+     - A 3-bit clear generation per candidate, latched with the frame.
+     - bench run ``ranker``
+   * - V11
+     - With ``ahb_hresetn`` through one register, the address phase sampled
+       on the first edge after the release was dropped with OKAY.
+     - medium
+     - The front end uses ``ahb_hresetn`` directly as a synchronous reset.
+     - bench runs ``reset_ahb`` and ``reset_minimum``
+   * - V12
+     - The register map left open which writes answer ERROR, whether the
+       hysteresis is signed, which pass a write during a pass counts towards,
+       and how a queued ephemeris request keeps its timestamp.
+     - low
+     - Each is stated in the specification and the interface.
+     - bench runs ``ahb`` and ``ranker``
