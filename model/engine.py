@@ -22,6 +22,10 @@ SEGMENT_WRITE, MEASURE, RANK_READ, PASS_END, LOOP, STEER, EVALUATE, AHB = range(
 # margin in core cycles kept between an AHB window and an engine access
 MARGIN = 6
 
+# steering words written this many ps around a steer_rst_n pulse may be lost
+STEER_BEFORE = 14000
+STEER_AFTER = 14000
+
 
 class CaseError(Exception):
     """The stimulus leaves an outcome to timing that the model cannot know."""
@@ -60,6 +64,7 @@ class Context:
 class Frame:
     beam: int
     context: Context
+    generation: int = 0
     short: bool = False
     readout_hit: bool = False
     start: int = 0
@@ -117,6 +122,7 @@ class Engine:
         self.words = []
         self.handovers = []
         self.bypasses = []
+        self.kept = []
         self.frames_read = []
         self.engine_reads = {}
         self.engine_writes = {}
@@ -128,6 +134,8 @@ class Engine:
         self.marked_words = 0
         self.latest = {}
 
+        # pending marks survive core_rst_n and are unknown at power-up
+        self.pending = [None] * CANDIDATES
         self.staging = None
         self.latch = None
         self.reset_core()
@@ -147,7 +155,7 @@ class Engine:
         self.status_passes = 0
         self.best = [0] * 8
         self.meas_valid = 0
-        self.pending = 0
+        self.generation = [0] * CANDIDATES
         self.last_request = [None] * BEAMS
 
         self.segment = [0] * BEAMS
@@ -174,7 +182,7 @@ class Engine:
 
     def add_steer_reset(self, start, end):
         self.steer_resets.append((start, end))
-        self.log_write(("count", "lost"), start // 1000 - 16, end // 1000 + 8)
+        self.log_write(("count", "lost"), (start - STEER_BEFORE) // 1000, (end + STEER_AFTER) // 1000)
 
     def in_reset(self, edge):
         for line in range(edge - 4, edge - 1):
@@ -278,17 +286,18 @@ class Engine:
             if self.evaluating is not None:
                 raise CaseError(f"ephemeris request of beam {beam} at edge {port + 1} would queue")
             prediction = self.prediction[beam]
-            probe = (self.control >> (8 + beam)) & 1
-            self.log_read(("probe", beam), port + 1)
             context = Context(prediction.ready, prediction.candidate, prediction.doppler, prediction.delay,
-                              probe, (timestamp >> 10) & 0xFFFF)
-            frame = Frame(beam, context, start=port)
+                              prediction.probe, (timestamp >> 10) & 0xFFFF)
+            frame = Frame(beam, context, self.generation[prediction.candidate], start=port)
+            self.log_read(("gen", prediction.candidate), port + 1)
             self.frame[beam] = frame
             self.context[beam] = context
             candidate = self.serving[beam]
+            probe = (self.control >> (8 + beam)) & 1
             self.log_read(("serving", beam), port + 1)
+            self.log_read(("probe", beam), port + 1)
             self.evaluating = beam
-            self.schedule(port + 25, EVALUATE, self.evaluate, beam, candidate, timestamp, port + 1)
+            self.schedule(port + 17, EVALUATE, self.evaluate, beam, candidate, probe, timestamp, port + 1)
         frame = self.frame[beam]
         context = frame.context
         start = (arith.code_offset(context.delay) + 16 * segment) % arith.CHIPS
@@ -353,11 +362,7 @@ class Engine:
         self.status_frames = (self.status_frames + 1) & 0xFFFF
         self.log_write(("status_frames",), write)
         beam = frame.beam
-        context = self.context[beam]
-        if context is not frame.context:
-            own = frame.context
-            if context.probe != own.probe or context.doppler != own.doppler:
-                raise CaseError(f"frame of beam {beam} read at {write} takes a different context")
+        context = frame.context
         step = context.doppler & MASK24
         frame.read = {"W": write, "E": last_edge, "context": context, "phase": self.phase[beam],
                       "step": step, "segments": [self.store[beam][s] for s in range(SEGMENTS)]}
@@ -389,11 +394,7 @@ class Engine:
         write = frame.read["W"]
         beam = frame.beam
         context = frame.read["context"]
-        valid = not frame.short and frame.context.ready and not frame.readout_hit
-        if valid and context is not frame.context:
-            own = frame.context
-            if (context.candidate, context.time, context.ready) != (own.candidate, own.time, own.ready):
-                raise CaseError(f"valid frame of beam {beam} read at {write} takes a different context")
+        valid = not frame.short and context.ready and not frame.readout_hit
         sums, first_half = self.coherent_sums(frame)
         self.log_read(("threshold",), write + 15, write + 25)
         self.log_read(("gains", beam), write + 15, write + 25)
@@ -420,7 +421,7 @@ class Engine:
     def steer(self, word):
         self.significant.append((self.edge, "steer"))
         for start, end in self.steer_resets:
-            if start - 16000 <= word.fifo_edge * 1000 <= end + 8000:
+            if start - STEER_BEFORE <= word.fifo_edge * 1000 <= end + STEER_AFTER:
                 word.may_be_lost = True
                 word.cause = "steer"
                 self.lost_known = False
@@ -438,6 +439,10 @@ class Engine:
     def measure(self, frame):
         context = frame.read["context"]
         candidate = context.candidate
+        self.log_read(("gen", candidate), self.edge)
+        if self.generation[candidate] != frame.generation:
+            frame.read["discarded"] = True
+            return
         sinr, delay_residual, doppler_residual = frame.read["measurement"]
         self.measurement[candidate] = arith.measurement_bits(sinr, delay_residual, doppler_residual, context.time)
         self.meas_valid |= 1 << candidate
@@ -466,17 +471,20 @@ class Engine:
             self.bypasses.append((self.edge, row))
         if not (self.meas_valid >> row) & 1:
             return
-        configuration = self.configuration[row]
-        if configuration is None:
-            raise CaseError(f"candidate {row} is ranked with no configuration written")
-        if not configuration >> 15:
-            return
         bits = self.measurement[row]
         sinr = arith.to_signed(bits, 8)
         delay_residual = arith.to_signed(bits >> 8, 8)
         doppler_residual = arith.to_signed(bits >> 16, 16)
         time = (bits >> 32) & 0xFFFF
-        if (ranking["now"] - time) & 0xFFFF > self.max_age:
+        age = max(arith.to_signed(ranking["now"] - time, 16), 0)
+        if age > self.max_age:
+            self.meas_valid &= ~(1 << row)
+            self.log_write(("valid", row), self.edge)
+            return
+        configuration = self.configuration[row]
+        if configuration is None:
+            raise CaseError(f"candidate {row} is ranked with no configuration written")
+        if not configuration >> 15:
             return
         bias = arith.to_signed(configuration, 15)
         value = arith.score(sinr, delay_residual, doppler_residual, bias,
@@ -499,7 +507,8 @@ class Engine:
             self.log_read(("ho", beam), edge)
             self.log_read(("serving", beam), edge)
             self.log_read(("lastreq", beam), edge)
-            if not (self.control >> beam) & 1:
+            self.log_read(("probe", beam), edge)
+            if not (self.control >> beam) & 1 or (self.control >> (8 + beam)) & 1:
                 continue
             serving = self.serving[beam]
             others = {self.serving[other] for other in range(BEAMS) if other != beam}
@@ -518,19 +527,22 @@ class Engine:
 
     # ephemeris
 
-    def evaluate(self, beam, candidate, timestamp, request):
+    def evaluate(self, beam, candidate, probe, timestamp, request):
         self.evaluating = None
         self.log_read(("pending", candidate), request, self.edge)
         rows = list(range(4 * candidate, 4 * candidate + 4))
         for row in rows:
             self.log_read(("eph", row), request, self.edge)
-        if (self.pending >> candidate) & 1:
+        if self.pending[candidate] is None:
+            raise CaseError(f"beam {beam} evaluates candidate {candidate} whose pending mark is unknown")
+        if self.pending[candidate]:
+            self.kept.append((self.edge, beam, candidate))
             return
         values = [self.ephemeris[row] for row in rows]
         if None in values:
             raise CaseError(f"beam {beam} evaluates candidate {candidate} whose ephemeris was never loaded")
         doppler, delay = arith.evaluate_ephemeris(values, timestamp)
-        self.prediction[beam] = Context(1, candidate, doppler, delay, 0, 0)
+        self.prediction[beam] = Context(1, candidate, doppler, delay, probe, 0)
 
     # AHB
 
@@ -551,7 +563,9 @@ class Engine:
         if address == MAX_AGE:
             return self.max_age
         if address == PENDING:
-            return self.pending
+            if None in self.pending:
+                raise CaseError("PENDING read while some pending marks are unknown")
+            return sum(bit << candidate for candidate, bit in enumerate(self.pending))
         if address == MEAS_VALID:
             for candidate in range(CANDIDATES):
                 self.ahb_log(("valid", candidate), op, "r")
@@ -599,6 +613,8 @@ class Engine:
             for candidate in range(CANDIDATES):
                 if (data >> candidate) & 1:
                     self.ahb_log(("valid", candidate), op, "w")
+                    self.ahb_log(("gen", candidate), op, "w")
+                    self.generation[candidate] = (self.generation[candidate] + 1) & 7
             self.meas_valid &= ~data
         elif BEAM_BASE <= address < BEAM_BASE + 32:
             beam = (address - BEAM_BASE) // 4
@@ -626,10 +642,8 @@ class Engine:
         if address & 3:
             return True
         if address < 0x400:
-            if address >= 0x080:
+            if address >= 0x080 or 0x050 <= address < 0x060:
                 return True
-            if 0x050 <= address < 0x060:
-                raise CaseError(f"address {address:#05x} lies in the register range with no register")
             if write and (address in (0x000, PENDING, STATUS) or BEST_BASE <= address < BEST_BASE + 32):
                 return True
             return False
@@ -656,10 +670,10 @@ class Engine:
                 self.ahb_log(("eph", row), op, "w")
                 candidate = row // 4
                 if row % 4 == 0:
-                    self.pending |= 1 << candidate
+                    self.pending[candidate] = 1
                     self.ahb_log(("pending", candidate), op, "w")
                 elif row % 4 == 3:
-                    self.pending &= ~(1 << candidate)
+                    self.pending[candidate] = 0
                     self.ahb_log(("pending", candidate), op, "w")
             elif address < CANDIDATE_BASE:
                 word = (address - PILOT_BASE) >> 2
@@ -672,7 +686,9 @@ class Engine:
                     self.ahb_log(("config", candidate), op, "w")
                 self.configuration[candidate] = value
                 self.meas_valid &= ~(1 << candidate)
+                self.generation[candidate] = (self.generation[candidate] + 1) & 7
                 self.ahb_log(("valid", candidate), op, "w")
+                self.ahb_log(("gen", candidate), op, "w")
             return None
         if address < EPHEMERIS_BASE:
             return self.register_read(address, op)

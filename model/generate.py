@@ -238,6 +238,61 @@ class Run:
                 f"({valid} valid), {len(self.program.ops)} AHB operations")
 
 
+class Planner:
+    """Places bursts one after another, keeping ephemeris requests apart."""
+
+    def __init__(self, run, line):
+        self.run = run
+        self.line = line
+        self.segment = [0] * 8
+        self.last_request = -1000
+        self.starts = []
+
+    def idle(self, cycles):
+        self.line += cycles
+
+    def burst(self, beam, length=16, gaps=None, junk_index=False, samples=None):
+        segment = self.segment[beam]
+        if segment == 0:
+            self.line = max(self.line, self.last_request + 24)
+            self.last_request = self.line
+        self.starts.append((self.line, beam, segment, length))
+        self.line = self.run.burst(self.line, beam, length, gaps, junk_index, samples)
+        self.segment[beam] = (segment + 1) % 8
+        return self.line
+
+    def rounds(self, beams, count, shuffle=False):
+        for _ in range(count):
+            order = list(beams)
+            if shuffle:
+                self.run.random.shuffle(order)
+            for beam in order:
+                self.burst(beam)
+
+    def reset(self):
+        self.segment = [0] * 8
+
+
+def standard_setup(run, beams, control=0, threshold=0x400, rank=0, max_age=0x10, kp=(4, 16), ki=(96, 160),
+                   noise=(250, 400), amplitude=(450, 700), wait=64, satellites=None):
+    """Registers, gains and one satellite per beam, loaded over AHB; returns the first free line."""
+    program = run.program
+    program.wait(wait)
+    common_registers(run, control, threshold, rank, max_age)
+    for beam in beams:
+        run.beam_gains(beam, kp=run.random.randrange(*kp), ki=run.random.randrange(*ki))
+    for beam in beams:
+        satellite = (satellites or {}).get(beam) or run.satellite(beam)
+        run.load(satellite, bias=run.random.randrange(-200, 200))
+        scene = run.scenes[beam]
+        scene.paths = [Path(satellite, run.random.randrange(*amplitude),
+                            azimuth=run.random.randrange(-3000, 3000), elevation=run.random.randrange(-3000, 3000),
+                            doppler_error=run.random.randrange(-3000, 3000),
+                            drift=(run.random.randrange(-40, 40), run.random.randrange(-40, 40)))]
+        scene.sigma_noise = run.random.uniform(*noise)
+    return align(program.settled() + 32, 16)
+
+
 def align(value, step=16):
     return -(-value // step) * step
 
@@ -299,8 +354,194 @@ def workload():
     return run
 
 
+def extreme(random, pattern=None):
+    values = (-2048, 2047, -2047, 2046)
+
+    def sample(k):
+        if pattern is not None:
+            return tuple((pattern, pattern) for _ in range(3))
+        return tuple((random.choice(values), random.choice(values)) for _ in range(3))
+    return sample
+
+
+def bursts():
+    run = Run("bursts", seed=202)
+    program = run.program
+    beams = [0, 1, 2, 3]
+    start = standard_setup(run, beams, control=0x000F, rank=32 | 4 << 16 | 1 << 20)
+    plan = Planner(run, start)
+
+    # strays before any burst, then two ordinary frames
+    for _ in range(3):
+        plan.line = run.stray(plan.line)
+    plan.idle(5)
+    plan.rounds(beams, 16)
+
+    # gapped and out-of-order bursts, beam index ignored after the first triple
+    for _ in range(16):
+        order = list(beams)
+        run.random.shuffle(order)
+        for beam in order:
+            gaps = {k: run.random.randrange(0, 4) for k in range(15) if run.random.random() < 0.3}
+            plan.burst(beam, gaps=gaps, junk_index=True)
+            if run.random.random() < 0.25:
+                plan.idle(run.random.randrange(1, 30))
+
+    # one beam's whole frame back to back, then its next frame right after its segment 7
+    for _ in range(8):
+        plan.burst(2)
+    plan.burst(2)
+    for beam in (0, 1, 3):
+        for _ in range(8):
+            plan.burst(beam)
+    for _ in range(7):
+        plan.burst(2)
+    plan.rounds(beams, 8)
+
+    # short bursts: mid-frame, segment 7 cut by the same beam's segment 0, a dropped frame,
+    # a write to the beam under readout, strays after a burst
+    assert plan.segment[:4] == [0, 0, 0, 0]
+    plan.rounds(beams, 3)
+    plan.burst(0)
+    plan.burst(1, length=5)
+    plan.burst(2)
+    plan.burst(3)
+    for _ in range(2):
+        plan.line = run.stray(plan.line)
+    plan.idle(3)
+    plan.line = run.stray(plan.line)
+    plan.rounds(beams, 3)
+    assert plan.segment[:4] == [7, 7, 7, 7]
+    plan.burst(0, length=3)
+    plan.burst(1)
+    plan.burst(2)
+    plan.idle(10)
+    plan.burst(3, length=7)
+    plan.burst(3)
+    plan.rounds([0, 1, 2, 3], 6)
+    plan.burst(0)
+    plan.burst(1)
+    plan.burst(2)
+    assert plan.segment[:4] == [7, 7, 7, 7]
+    line = plan.line
+    plan.burst(0)
+    plan.burst(0, length=1)
+    plan.burst(1)
+    assert plan.line == line + 33
+    plan.burst(2)
+    plan.burst(3)
+    plan.rounds([0, 1, 2, 3], 15)
+    plan.idle(40)
+
+    # extreme sample values over whole frames
+    for round_index in range(8):
+        for beam in beams:
+            pattern = {0: -2048, 1: 2047}.get(round_index) if beam == 1 else None
+            plan.burst(beam, samples=extreme(run.random, pattern))
+    plan.rounds(beams, 24)
+    end = plan.line
+
+    program.wait(end + 200)
+    for address in (SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED, STATUS, MEAS_VALID):
+        program.read(address)
+    program.read_lost()
+    for address in (SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED):
+        program.write(address, 0x1234)
+        program.read(address)
+    for index in range(4):
+        program.read(best_register(index))
+    run.simulate(end + 16)
+    return run
+
+
+def loop():
+    run = Run("loop", seed=303)
+    program = run.program
+    beams = [0, 1, 2, 3]
+    base = run.timestamp_base
+    satellites = {
+        1: run.satellite(1, doppler=(8000000, 4000000, 0), t_ref=base - (1 << 30)),
+        2: run.satellite(2, doppler=(0, 0, 0), delay=(37 * 256 + 100, 0, 0)),
+    }
+    start = standard_setup(run, beams, control=0x0008, threshold=0x400, rank=100 | 3 << 16 | 1 << 20,
+                           satellites=satellites)
+    probed = [run.satellite(9, doppler=(60000, 30000, 0), delay=(8000000, 2000000, 0), t_ref=base - (1 << 30)),
+              run.satellite(10, t_ref=base + (1 << 32))]
+    for satellite in probed:
+        run.load(satellite, bias=50)
+    run.beam_gains(0, kp=255, ki=255)
+    start = align(program.settled() + 32, 16)
+
+    # beam 0 pushed to both rails, beam 1 weak and at the Doppler rail, beam 2 zero and tiny,
+    # beam 3 probing candidates 9 and 10
+    scenes = run.scenes
+    scenes[0].paths[0].azimuth, scenes[0].paths[0].elevation = 100000, -100000
+    scenes[0].paths[0].amplitude = 300
+    scenes[0].sigma_noise = 120
+    scenes[1].paths[0].amplitude = 60
+    scenes[1].sigma_noise = 500
+    scenes[2].paths[0].doppler_error = 0
+    scenes[3].paths += [Path(probed[0], 300), Path(probed[1], 250)]
+
+    # beam b enters two rounds after beam b - 1, so no two ephemeris requests meet
+    entry = {beam: 2 * beam for beam in beams}
+
+    def segment_zero(beam, frame):
+        return start + 512 * frame + 144 * beam
+
+    def flip():
+        scenes[0].paths[0].azimuth, scenes[0].paths[0].elevation = -100000, 100000
+
+    def mode(name, schedule=()):
+        def change():
+            scenes[2].mode = name
+            scenes[2].tiny_schedule = list(schedule)
+        return change
+
+    run.hook(segment_zero(0, 7) - 5, flip)
+    run.hook(segment_zero(2, 7) - 5, mode("zero"))
+    tiny = [((20, 0), (40, 0), (-40, 0)), ((36, 20), (60, -30), (-60, 30)), ((60, 0), (-90, 40), (20, 70))]
+    run.hook(segment_zero(2, 8) - 5, mode("tiny", tiny))
+    run.hook(segment_zero(2, 11) - 5, mode("zero"))
+    run.hook(segment_zero(2, 12) - 5, mode("signal"))
+
+    gains3 = run.random.randrange(4, 16) << 8 | run.random.randrange(96, 160) << 16
+    program.wait(segment_zero(3, 0) + 200)
+    program.write(beam_register(3), 3 | gains3)
+    program.wait(segment_zero(3, 4) + 200)
+    program.write(CONTROL, 0x0808)
+    program.write(beam_register(3), 9 | gains3)
+    program.wait(segment_zero(3, 5) + 200)
+    program.write(CONTROL, 0x0008)
+    program.write(beam_register(3), 3 | gains3)
+    program.wait(start + 512 * 7 + 160)
+    program.write(POWER_THRESHOLD, 0)
+    program.wait(segment_zero(3, 9) + 200)
+    program.write(CONTROL, 0x0808)
+    program.write(beam_register(3), 10 | gains3)
+    program.wait(start + 512 * 11 + 160)
+    program.write(POWER_THRESHOLD, 500000)
+    program.wait(segment_zero(3, 11) + 200)
+    program.write(CONTROL, 0x0008)
+    program.write(beam_register(3), 3 | gains3)
+    end = run.rounds(start, beams, 8 * 16 + 6, entry)
+
+    program.wait(end + 200)
+    program.read(STATUS)
+    program.read(MEAS_VALID)
+    for candidate in (9, 10):
+        program.read(candidate_address(candidate))
+        program.read(candidate_address(candidate) + 4)
+    for index in range(8):
+        program.read(best_register(index))
+    run.simulate(end + 16)
+    return run
+
+
 RUNS = {
     "workload": workload,
+    "bursts": bursts,
+    "loop": loop,
 }
 
 

@@ -60,6 +60,7 @@ class Scene:
         self.frozen = None
         self.tiny = (0, 0, 0)
         self.applied = (0, 0)
+        self.tiny_schedule = []
         self.alphas = []
         self.code = None
 
@@ -68,6 +69,8 @@ class Scene:
 
     def new_frame(self, timestamp, applied, context_candidate, context_delay, pilot):
         self.applied = applied
+        if self.mode == "tiny" and self.tiny_schedule:
+            self.tiny = self.tiny_schedule.pop(0)
         for path in self.paths:
             path.azimuth += path.drift[0]
             path.elevation += path.drift[1]
