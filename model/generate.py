@@ -538,10 +538,147 @@ def loop():
     return run
 
 
+def ranked_score(engine, candidate, rank):
+    bits = engine.measurement[candidate]
+    bias = arith.to_signed(engine.configuration[candidate], 15)
+    return arith.score(arith.to_signed(bits, 8), arith.to_signed(bits >> 8, 8), arith.to_signed(bits >> 16, 16),
+                       bias, (rank >> 16) & 0xF, (rank >> 20) & 0xF)
+
+
+def ranker():
+    run = Run("ranker", seed=404)
+    program = run.program
+    engine = run.engine
+    beams = [0, 1, 2, 3, 4]
+    serving = {0: 0, 1: 1, 2: 2, 3: 23, 4: 4}
+    rank = 4 << 16 | 2 << 20
+    program.wait(64)
+    common_registers(run, control=0x0003, threshold=0x400, rank=0xFFFF | rank, max_age=16)
+    gains = {beam: run.random.randrange(4, 16) << 8 | run.random.randrange(96, 160) << 16 for beam in beams}
+    for beam in beams:
+        program.write(beam_register(beam), serving[beam] | gains[beam])
+
+    # constant Doppler and delay and frozen noise, so every frame of a candidate measures the same
+    satellites = {}
+    for candidate in (0, 1, 4, 23, 8):
+        satellites[candidate] = run.satellite(candidate, doppler=(0, 0, 0),
+                                              delay=(run.random.randrange(0, 128 * 256), 0, 0))
+    twin = satellites[23]
+    satellites[2] = run.satellite(2, doppler=(0, 0, 0), delay=twin.delay, chips=list(twin.chips))
+    for candidate in (0, 1, 2, 4, 23, 8):
+        run.load(satellites[candidate], enable=False)
+    for beam in beams:
+        scene = run.scenes[beam]
+        scene.freeze_noise()
+        scene.sigma_noise = 250
+        scene.paths = [Path(satellites[serving[beam]], 550, azimuth=run.random.randrange(-2000, 2000),
+                            elevation=run.random.randrange(-2000, 2000))]
+    run.scenes[2].frozen = run.scenes[3].frozen
+    run.scenes[2].paths[0].amplitude = run.scenes[3].paths[0].amplitude
+    run.scenes[0].paths.append(Path(satellites[8], 450))
+    run.scenes[4].paths.append(Path(satellites[8], 450))
+    start = align(program.settled() + 32, 16)
+
+    # five beams in step, 24 cycles apart, so consecutive measurement writes are 24 cycles apart
+    frames = 18
+    pauses = {2: 700, 16: 700}
+    frame_start = []
+    line = start
+    for frame in range(frames):
+        frame_start.append(line)
+        for round_index in range(8):
+            for beam in beams:
+                run.burst(line + 24 * beam, beam)
+            line += 120
+        line += pauses.get(frame, 0)
+    end = line
+
+    def quiet(frame):
+        return frame_start[frame] + 130
+
+    def at(cycle, function):
+        run.hook(cycle - 40, lambda: (program.wait(cycle), function()))
+
+    def after_first_passes():
+        program.read(best_register(0))
+        program.read(best_register(7))
+        program.read(MEAS_VALID)
+        biases = {0: 0, 1: 100, 2: 100, 4: 50, 23: 100, 8: 1500}
+        for candidate, bias in biases.items():
+            program.write(candidate_address(candidate) + 4, configuration(candidate != 1, bias))
+        program.read(MEAS_VALID)
+
+    def probe_on():
+        program.write(CONTROL, 0x1003)
+        program.write(beam_register(4), 8 | gains[4])
+
+    def probe_off():
+        program.write(CONTROL, 0x0003)
+        program.write(beam_register(4), 4 | gains[4])
+        program.read(best_register(0))
+        program.read(best_register(1))
+        program.read(best_register(2))
+
+    margin = {}
+
+    def hysteresis_equal():
+        margin["d"] = ranked_score(engine, 8, rank) - ranked_score(engine, 0, rank)
+        if margin["d"] <= 0:
+            raise CaseError("candidate 8 does not outscore candidate 0")
+        program.write(RANK_CONFIG, margin["d"] | rank)
+
+    def hysteresis_below():
+        program.write(RANK_CONFIG, (margin["d"] - 1) | rank)
+
+    def forget_beam_0():
+        program.write(beam_register(0), serving[0] | gains[0])
+
+    def answer_beam_0():
+        program.write(beam_register(0), 8 | gains[0])
+        program.read(STATUS)
+
+    def shorten_age():
+        program.write(MAX_AGE, 1)
+
+    def read_state():
+        program.read(MEAS_VALID)
+        for index in range(8):
+            program.read(best_register(index))
+        for candidate in (0, 1, 8):
+            program.read(candidate_address(candidate))
+            program.read(candidate_address(candidate) + 4)
+
+    def clear_in_flight():
+        program.write(MEAS_VALID, 1 << 1)
+
+    def read_after_clear():
+        program.read(MEAS_VALID)
+        program.read(candidate_address(1))
+        program.read(candidate_address(1) + 4)
+        program.read(STATUS)
+
+    at(frame_start[3] - 600, after_first_passes)
+    at(quiet(4), probe_on)
+    at(quiet(5), probe_off)
+    at(quiet(7), hysteresis_equal)
+    at(quiet(8), hysteresis_below)
+    at(quiet(11), forget_beam_0)
+    at(quiet(13), answer_beam_0)
+    at(quiet(14), shorten_age)
+    at(frame_start[17] - 600, read_state)
+    at(quiet(17), clear_in_flight)
+    at(end + 300, read_after_clear)
+    run.simulate(end + 300)
+    if not engine.bypasses:
+        raise CaseError("no ranker read met a measurement write in the same cycle")
+    return run
+
+
 RUNS = {
     "workload": workload,
     "bursts": bursts,
     "loop": loop,
+    "ranker": ranker,
 }
 
 
