@@ -99,10 +99,10 @@ class Program:
                 quick = max(quick, end + START) + ERROR_TRANSFER
             elif low < start <= high:
                 cut = True
-                high = max(high, end + START)
+                high = max(high, end + START + TRANSFER)
         state = "error" if decode_error else "okay"
         for start, end in self.core_resets:
-            if high < start - 4 or low > end + 24:
+            if high < start - 4 or low >= end + 24:
                 continue
             op.near_core_reset = True
             if not decode_error:

@@ -194,8 +194,18 @@ class Engine:
         self.reset_edges.append(edge)
         for event in self.events:
             kind = event[1]
-            if kind in (MEASURE, PASS_END, STEER) and event[0] <= edge + 6:
+            if kind in (MEASURE, PASS_END) and event[0] <= edge + 6:
                 raise CaseError(f"core reset at edge {edge} meets {event[4].__name__} at edge {event[0]}")
+
+        # a steering word this close to the reset may or may not be written
+        for event in [event for event in self.events if event[1] == LOOP and event[0] <= edge + 6]:
+            event[4](*event[3])
+        for event in [event for event in self.events if event[1] == STEER and event[0] <= edge + 9]:
+            word = event[3][0]
+            word.may_be_lost = True
+            word.cause = "core"
+            self.bench_count_usable = False
+            self.steer(word)
         for past_edge, what in self.significant:
             if edge - 3 <= past_edge < edge and what != "steer":
                 raise CaseError(f"core reset at edge {edge} follows {what} at edge {past_edge}")
@@ -259,7 +269,7 @@ class Engine:
 
     def check_release(self, cycle):
         for start, end in self.core_resets:
-            if end - 2 <= cycle <= end + 6 or start - 1 <= cycle <= start:
+            if end - 2 <= cycle <= end + 6:
                 raise CaseError(f"triple at line {cycle} next to the core reset of lines {start} to {end}")
 
     def frame_triple(self, line, port):
@@ -564,6 +574,8 @@ class Engine:
             return self.max_age
         if address == PENDING:
             if None in self.pending:
+                if not op.check:
+                    return 0
                 raise CaseError("PENDING read while some pending marks are unknown")
             return sum(bit << candidate for candidate, bit in enumerate(self.pending))
         if address == MEAS_VALID:
@@ -735,6 +747,10 @@ class Engine:
         if op.write:
             if not self.harmless(op):
                 raise CaseError(f"{address_text(op)} may or may not be done and changes the state")
+            current = {CONTROL: self.control, POWER_THRESHOLD: self.power_threshold,
+                       RANK_CONFIG: self.rank_config, MAX_AGE: self.max_age}
+            if not op.near_core_reset or current.get(op.address) == op.data:
+                return
             if op.address == CONTROL:
                 for beam in range(BEAMS):
                     self.ahb_log(("probe", beam), op, "w")

@@ -64,6 +64,7 @@ class Run:
         self.window = (0, 0)
         self.lines = []
         self.satellites = {}
+        self.gains = {}
         self.steer_events = []
         self.ahb_events = []
         core, steer, ahb = initial_reset
@@ -123,6 +124,7 @@ class Run:
 
     def beam_gains(self, beam, kp, ki, serving=None):
         serving = beam if serving is None else serving
+        self.gains[beam] = (kp, ki)
         self.program.write(beam_register(beam), serving | kp << 8 | ki << 16)
 
     def hook(self, cycle, function):
@@ -674,11 +676,513 @@ def ranker():
     return run
 
 
+ENTRY = {0: 0, 1: 2, 2: 4, 3: 6}
+
+
+def traffic(run, start, count):
+    """Four beams in turn, entering two rounds apart so that ephemeris requests never meet."""
+    return run.rounds(start, [0, 1, 2, 3], count, ENTRY)
+
+
+def planned_events(run):
+    """FIFO writes and other engine events that the traffic plan makes, replaying the framing."""
+    segment = [0] * 8
+    open_beam = None
+    fifo, other = [], []
+    run.segment_zero = {beam: [] for beam in range(8)}
+    run.frame_writes = []
+
+    def spill(write):
+        if open_segment == 7:
+            run.frame_writes.append((write, open_beam))
+            fifo.append(write + 26)
+            other.extend((write + 40, write + 74))
+        segment[open_beam] = (open_segment + 1) % 8
+
+    for line in range(max(run.slots) + 1):
+        if not all(run.reset_n(previous) for previous in (line - 2, line - 1, line)):
+            segment = [0] * 8
+            open_beam = None
+            continue
+        slot = run.slots.get(line)
+        if not slot:
+            continue
+        if slot.first:
+            if open_beam is not None:
+                spill(line + 14)
+            open_beam, open_segment, open_count = slot.index, segment[slot.index], 1
+            if open_segment == 0:
+                run.segment_zero[open_beam].append(line)
+        elif open_beam is not None:
+            open_count += 1
+            if open_count == 16:
+                spill(line + 14)
+                open_beam = None
+    return fifo, other
+
+
+def clear_of_requests(run, after, operations, beams):
+    """First edge from which a chain of operations misses every ephemeris request of the beams."""
+    planned_events(run)
+    span = 8 + 64 * operations + 8
+    busy = [(line - 8, line + 26) for beam in beams for line in run.segment_zero[beam]]
+    edge = after
+    while any(low <= edge + span and edge <= high for low, high in busy):
+        edge += 4
+    return edge
+
+
+def core_reset_line(run, target):
+    """First line from target at which a core reset meets no engine event that it could split."""
+    fifo, other = planned_events(run)
+    for line in range(target, target + 600):
+        first = line + 2
+        if any(edge - 6 <= first <= edge for edge in fifo):
+            continue
+        if any(edge - 6 <= first <= edge + 3 for edge in other):
+            continue
+        return line
+    raise CaseError(f"no quiet line for a core reset after {target}")
+
+
+def cut_traffic(run, first, last):
+    for line in [line for line in run.slots if first <= line < last]:
+        del run.slots[line]
+
+
+def unused_pilot(run, candidate, count=8):
+    """Pilot words of a candidate no beam uses, loaded so that later writes can be checked."""
+    words = [run.random.getrandbits(32) for _ in range(count)]
+    for offset, word in enumerate(words):
+        run.program.write(PILOT_BASE + 4 * (8 * candidate + offset), word)
+    return {8 * candidate + offset: word for offset, word in enumerate(words)}
+
+
+def pilot_address(word):
+    return PILOT_BASE + 4 * word
+
+
+def reset_core():
+    run = Run("reset_core", seed=505)
+    program = run.program
+    beams = [0, 1, 2, 3]
+    start = standard_setup(run, beams, rank=32 | 4 << 16 | 1 << 20)
+    spare = unused_pilot(run, 20, 4)
+    start = align(program.settled() + 32, 16)
+    end = traffic(run, start, 44)
+
+    # a pending mark on beam 3's candidate that must survive the reset
+    fifo, _ = planned_events(run)
+    rows = run.satellites[3].rows()
+    program.wait(clear_of_requests(run, start + 1900, 2, [3]))
+    run.write_ephemeris(3, rows, order=(0,))
+    program.read(PENDING, check=False)
+
+    # first reset: long, a steering word in the FIFO, transfers on both edges
+    word = next(edge for edge in fifo if edge > start + 2500)
+    first = core_reset_line(run, word + 8 - 2)
+    last = first + 200
+    cut_traffic(run, last - 3, end + 16)
+    run.core_reset(first, last)
+    program.wait(first - 30)
+    program.write(CONTROL, 0)
+    program.read(0x000)
+    program.wait(first + 40)
+    program.read(0x000)
+    program.write(CONTROL, 0x0101)
+    program.read(pilot_address(160))
+    program.write(pilot_address(160), 0x1234)
+    program.read(candidate_address(3))
+    program.wait(last)
+    program.write(CONTROL, 0)
+    program.read(CONTROL)
+    program.wait(last + 24)
+    program.write(POWER_THRESHOLD, 0x500)
+    program.read(POWER_THRESHOLD)
+    for address in (CONTROL, MAX_AGE, RANK_CONFIG, MEAS_VALID, STATUS, SHORT_BURSTS, STRAY_TRIPLES,
+                    FRAMES_DROPPED, STEER_WORDS_LOST, best_register(0), beam_register(3)):
+        program.read(address)
+    program.read(pilot_address(160))
+    program.read(pilot_address(8 * 3 + 2))
+    program.read(ephemeris_address(13))
+    program.read(ephemeris_address(13) + 4)
+    program.read(candidate_address(2))
+    program.read(candidate_address(2) + 4)
+    for beam in beams:
+        run.beam_gains(beam, kp=run.random.randrange(4, 16), ki=run.random.randrange(96, 160))
+    common_registers(run, rank=32 | 4 << 16 | 1 << 20)
+
+    # beam 3 stays unready while its candidate is pending, until the set is finished
+    restart = align(max(last + 8, program.settled() + 16), 16)
+    end = traffic(run, restart, 60)
+    program.wait(clear_of_requests(run, restart + 1400, 6, [3]))
+    run.write_ephemeris(3, rows, order=(1, 2, 3))
+
+    # second reset: short, with a transfer waiting for the core as it starts
+    fifo, _ = planned_events(run)
+    word = next(edge for edge in fifo if edge > restart + 2900)
+    first = core_reset_line(run, word + 12 - 2)
+    last = first + 40
+    cut_traffic(run, last - 3, end + 16)
+    run.core_reset(first, last)
+    program.wait(first - 12)
+    program.write(POWER_THRESHOLD, 0x100)
+    program.read(POWER_THRESHOLD)
+    program.wait(last)
+    program.read(0x000)
+    program.wait(last + 24)
+    program.write(pilot_address(161), spare[161] ^ 0xFFFF)
+    program.read(pilot_address(161))
+    for beam in beams:
+        run.beam_gains(beam, kp=run.random.randrange(4, 16), ki=run.random.randrange(96, 160))
+    restart = align(max(last + 8, program.settled() + 16), 16)
+    end = traffic(run, restart, 30)
+    program.wait(end + 200)
+    for address in (STATUS, MEAS_VALID, SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED):
+        program.read(address)
+    program.read_lost()
+    run.simulate(end + 16)
+    return run
+
+
+def reset_steer():
+    run = Run("reset_steer", seed=606)
+    program = run.program
+    start = standard_setup(run, [0, 1, 2, 3])
+    spare = unused_pilot(run, 20, 8)
+    start = align(program.settled() + 32, 16)
+    end = traffic(run, start, 90)
+    fifo, _ = planned_events(run)
+
+    # each pulse placed against one FIFO write, from well before it to after the word left
+    pulses = [(-12000, 30000), (-6000, 12800), (-2500, 13000), (-400, 12800), (700, 20000), (2900, 12800),
+              (5100, 45000), (8300, 12800), (11900, 16000), (16000, 100000)]
+    words = [edge for edge in fifo if edge > start + 1300]
+    for index, (offset, length) in enumerate(pulses):
+        word = words[3 * index]
+        begin = word * 1000 + offset
+        run.steer_reset(begin, begin + length)
+        release = (begin + length) // 1000
+        program.wait(release + 1)
+        program.write(pilot_address(160 + index % 8), spare[160 + index % 8] ^ (index + 1))
+        spare[160 + index % 8] ^= index + 1
+        program.read(pilot_address(160 + index % 8))
+        program.wait(word + 160)
+        program.read_lost()
+    program.wait(end + 200)
+    program.read(STATUS)
+    program.read_lost()
+    run.simulate(end + 16)
+    return run
+
+
+def reset_ahb():
+    run = Run("reset_ahb", seed=707)
+    program = run.program
+    start = standard_setup(run, [0, 1, 2, 3])
+    spare = unused_pilot(run, 20, 8)
+    start = align(program.settled() + 32, 16)
+    end = traffic(run, start, 75)
+
+    # each pulse lands at its own point of a transfer; a write cut by it repeats the word's value
+    pulses = [(1500, 12000), (4700, 12000), (9100, 20000), (13800, 12000), (18300, 30000), (23900, 12000),
+              (31200, 16000), (44700, 12000)]
+    begin = start + 200
+    for index, (offset, length) in enumerate(pulses):
+        word = 160 + index
+        reset_start = begin * 1000 + offset
+        run.ahb_reset(reset_start, reset_start + length)
+        program.wait(begin)
+        if index % 2:
+            program.write(pilot_address(word), spare[word])
+            program.read(pilot_address(word))
+        else:
+            program.read(pilot_address(word))
+            program.write(CONTROL, 0)
+        program.wait((reset_start + length) // 1000 - 1)
+        spare[word] ^= 0x5A5A0000 | index
+        program.write(pilot_address(word), spare[word])
+        program.read(pilot_address(word))
+        program.read(0x000)
+        begin = program.settled() + 40
+    program.wait(end + 200)
+    program.read(STATUS)
+    program.read_lost()
+    run.simulate(end + 16)
+    return run
+
+
+def reset_minimum():
+    run = Run("reset_minimum", seed=808, initial_reset=(16, 12800, 12000))
+    program = run.program
+    start = standard_setup(run, [0, 1, 2, 3])
+    spare = unused_pilot(run, 20, 8)
+    start = align(program.settled() + 32, 16)
+
+    # steer_rst_n at its minimum, every 800 ps across a FIFO transfer
+    end = traffic(run, start, 100)
+    fifo, _ = planned_events(run)
+    words = [edge for edge in fifo if edge > start + 1300]
+    for index, offset in enumerate(range(-9600, 13600, 800)):
+        begin = words[index] * 1000 + offset
+        run.steer_reset(begin, begin + 12800)
+
+    # ahb_hresetn at its minimum, at steps through one transfer and its handshake
+    begin = start + 100
+    for index in range(11):
+        word = 160 + index % 8
+        reset_start = begin * 1000 + 500 + 4300 * index
+        run.ahb_reset(reset_start, reset_start + 12000)
+        program.wait(begin)
+        program.write(pilot_address(word), spare[word])
+        program.read(pilot_address(word))
+        program.wait((reset_start + 12000) // 1000 - 1)
+        spare[word] ^= 0x00A5_0000 | index
+        program.write(pilot_address(word), spare[word])
+        program.read(pilot_address(word))
+        begin = program.settled() + 40
+    program.wait(max(begin, words[28] + 200))
+    program.read_lost()
+    begin = align(max(program.settled(), words[28] + 100), 16)
+    cut_traffic(run, begin, end + 16)
+
+    # core_rst_n at its minimum, from before the FIFO write to the word's departure, with a transfer
+    # in flight; every fourth one is followed by a checked access
+    for index, offset in enumerate(range(-3, 14)):
+        end = begin
+        for _ in range(8):
+            end = run.burst(end, 0)
+        fifo, _ = planned_events(run)
+        word = next(edge for edge in fifo if edge > begin)
+        first = word + offset - 2
+        last = first + 16
+        cut_traffic(run, last - 3, end + 16)
+        run.core_reset(first, last)
+        program.wait(first - 12 + index % 5 * 4)
+        program.write(CONTROL, 0)
+        if index % 4 == 0:
+            program.wait(last + 24)
+            program.write(pilot_address(168 + index % 4), index)
+            program.read(pilot_address(168 + index % 4))
+        begin = align(max(last + 8, program.settled()), 16)
+
+    # all three together at their minimum, at a few phases against each other
+    for steer_offset, ahb_offset in ((0, 0), (-3000, 2000), (4000, -1500), (9000, 6000), (-8000, 11000)):
+        end = begin
+        for _ in range(8):
+            end = run.burst(end, 0)
+        fifo, _ = planned_events(run)
+        word = next(edge for edge in fifo if edge > begin)
+        first = word + 5
+        last = first + 16
+        cut_traffic(run, last - 3, end + 16)
+        run.core_reset(first, last)
+        run.steer_reset(first * 1000 + steer_offset, first * 1000 + steer_offset + 12800)
+        run.ahb_reset(first * 1000 + ahb_offset, first * 1000 + ahb_offset + 12000)
+        program.wait(first - 10)
+        program.write(CONTROL, 0)
+        program.read(0x000)
+        program.wait(last + 24)
+        program.write(pilot_address(172), first)
+        program.read(pilot_address(172))
+        begin = align(max(last + 8, program.settled()), 16)
+
+    # nothing may have been written behind the resets
+    for beam in (0, 1, 2, 3):
+        run.beam_gains(beam, kp=run.random.randrange(4, 16), ki=run.random.randrange(96, 160))
+    begin = align(program.settled() + 16, 16)
+    end = traffic(run, begin, 20)
+    program.wait(end + 200)
+    for address in (CONTROL, POWER_THRESHOLD, RANK_CONFIG, MAX_AGE, MEAS_VALID, STATUS, SHORT_BURSTS,
+                    STRAY_TRIPLES, FRAMES_DROPPED):
+        program.read(address)
+    program.read_lost()
+    for word in range(160, 168):
+        program.read(pilot_address(word))
+    for word in (0, 9, 31):
+        program.read(pilot_address(word))
+    for row in (0, 10, 15):
+        program.read(ephemeris_address(row))
+        program.read(ephemeris_address(row) + 4)
+    run.simulate(end + 16)
+    return run
+
+
+def phases(name, phase):
+    run = Run(name, seed=1000 + phase)
+    program = run.program
+    start = standard_setup(run, [0, 1])
+    run.phase = phase
+
+    # beam 1 enters four rounds after beam 0; one idle cycle per frame period walks W through
+    # every residue modulo 16, so the pointer meets every 200 ps step of the steer_clk phase
+    line = start
+    for frame in range(18):
+        for round_index in range(8):
+            for slot, beam in enumerate((0, 1)):
+                if beam == 0 or frame * 8 + round_index >= 4:
+                    run.burst(line + 16 * slot, beam)
+            line += 32
+        line += 1
+    program.wait(line + 200)
+    program.read(STATUS)
+    run.simulate(line + 16)
+    residues = {word.fifo_edge % 16 for word in run.engine.words}
+    if len(residues) != 16:
+        raise CaseError(f"{name}: the steering words meet only {len(residues)} pointer phases")
+    return run
+
+
+def ahb():
+    run = Run("ahb", seed=909)
+    program = run.program
+    engine = run.engine
+    program.wait(64)
+
+    # reset values, then IDLE and BUSY between transfers
+    registers = [0x000, CONTROL, POWER_THRESHOLD, RANK_CONFIG, MAX_AGE, MEAS_VALID, STATUS]
+    registers += [beam_register(beam) for beam in range(8)]
+    registers += [SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED, STEER_WORDS_LOST]
+    registers += [best_register(index) for index in range(8)]
+    for address in registers:
+        program.read(address)
+    program.read(PENDING, check=False)
+    program.idle(3)
+    program.read(0x000)
+    program.idle(2, select=True)
+    program.busy(CONTROL)
+    program.read(CONTROL)
+    program.busy(PILOT_BASE)
+    program.idle(1)
+
+    # unused bits read as zero
+    for address in (CONTROL, POWER_THRESHOLD, RANK_CONFIG, MAX_AGE, beam_register(5)):
+        program.write(address, 0xFFFFFFFF)
+        program.read(address)
+    program.write(beam_register(5), 5)
+    program.read(beam_register(5))
+
+    # every ERROR case the address phase decides, back to back and between OKAY transfers
+    for address in (0x005, 0x00A, 0x803, 0x402, 0xC01, 0xC06):
+        program.read(address)
+        program.write(address, 0x1111)
+    for address in (0x050, 0x05C, 0x080, 0x3FC, 0xD00, 0xE40, 0xFFC):
+        program.write(address, 0x2222)
+        program.read(address)
+        program.read(0x000)
+    for address in (0x000, PENDING, STATUS, best_register(0), best_register(7), candidate_address(0),
+                    candidate_address(31)):
+        program.write(address, 0x3333)
+    program.idle(2)
+
+    # ephemeris row 4c + 3 of every candidate settles its pending mark
+    for candidate in range(32):
+        row = 4 * candidate + 3
+        program.write(ephemeris_address(row), candidate)
+        program.write(ephemeris_address(row) + 4, candidate << 8)
+    program.read(PENDING)
+
+    # four served candidates, candidate 2 loaded with an older, poorer set
+    beams = [0, 1, 2, 3]
+    common_registers(run, control=0x000F, threshold=0x400, rank=64 | 4 << 16 | 1 << 20)
+    for beam in beams:
+        run.beam_gains(beam, kp=run.random.randrange(4, 16), ki=run.random.randrange(96, 160))
+    for beam in beams:
+        satellite = run.satellite(beam)
+        scene = run.scenes[beam]
+        scene.paths = [Path(satellite, run.random.randrange(450, 700), azimuth=run.random.randrange(-3000, 3000),
+                            elevation=run.random.randrange(-3000, 3000))]
+        scene.sigma_noise = 300
+        if beam == 2:
+            f0, f1, f2 = satellite.doppler
+            g0, g1, g2 = satellite.delay
+            run.write_pilot(satellite)
+            run.write_ephemeris(2, satellite.rows(doppler=(f0 + 30000, f1, f2), delay=(g0 + 600, g1, g2)))
+            program.write(candidate_address(2) + 4, configuration(True, 0))
+        else:
+            run.load(satellite)
+    spare = run.satellite(5)
+    run.load(spare)
+    run.scenes[1].paths.append(Path(spare, 400))
+    start = align(program.settled() + 32, 16)
+    end = traffic(run, start, 150)
+    planned_events(run)
+
+    # read-back of every region while the beams run
+    program.wait(start + 100)
+    for word in list(range(0, 8)) + list(range(40, 48)):
+        program.read(pilot_address(word))
+    for row in (0, 1, 2, 3, 9, 14, 23, 127):
+        program.read(ephemeris_address(row))
+        program.read(ephemeris_address(row) + 4)
+    program.read(ephemeris_address(4))
+    program.read(candidate_address(4) + 4)
+    program.read(ephemeris_address(22) + 4)
+    program.read(PENDING)
+
+    # a row read across the engine's measurement write: the high half comes from the latch
+    write, beam = next((w, b) for w, b in run.frame_writes if w > program.settled() + 200 and b == 0)
+    measure = write + 40
+    program.wait(measure - 80)
+    program.read(candidate_address(0))
+    program.wait(measure + 20)
+    program.read(candidate_address(0) + 4)
+    program.read(candidate_address(0))
+    program.read(candidate_address(0) + 4)
+
+    # rewrite of the serving candidate 2's set, with an evaluation falling while it is pending
+    rows = run.satellites[2].rows()
+    requests = run.segment_zero[2]
+    request = next(line for line in requests if line > program.settled() + 100)
+    program.wait(clear_of_requests(run, request + 40, 3, [2]))
+    program.write(ephemeris_address(8), rows[0] & 0xFFFFFFFF)
+    program.write(ephemeris_address(8) + 4, rows[0] >> 32)
+    program.read(PENDING)
+    request = next(line for line in requests if line > program.settled())
+    program.wait(clear_of_requests(run, request + 40, 7, [2]))
+    for index in (1, 2, 3):
+        program.write(ephemeris_address(8 + index), rows[index] & 0xFFFFFFFF)
+        program.write(ephemeris_address(8 + index) + 4, rows[index] >> 32)
+    program.read(PENDING)
+
+    # serving candidate of beam 1 changed in mid-frame and back
+    kp, ki = run.gains[1]
+    for candidate in (5, 1):
+        program.wait(clear_of_requests(run, program.settled() + 600, 1, [1]))
+        program.write(beam_register(1), candidate | kp << 8 | ki << 16)
+        program.read(beam_register(1))
+
+    # counters and flags cleared while the engine runs
+    program.wait(end + 200)
+    for address in (STATUS, MEAS_VALID, SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED):
+        program.read(address)
+    program.write(MEAS_VALID, 0x0000_0021)
+    program.read(MEAS_VALID)
+    program.write(STEER_WORDS_LOST, 0)
+    program.read_lost()
+    for index in range(8):
+        program.read(best_register(index))
+    for candidate in (1, 2, 5):
+        program.read(candidate_address(candidate))
+        program.read(candidate_address(candidate) + 4)
+    run.simulate(end + 16)
+    if not engine.kept:
+        raise CaseError("no evaluation met the pending mark")
+    return run
+
+
 RUNS = {
     "workload": workload,
     "bursts": bursts,
     "loop": loop,
     "ranker": ranker,
+    "reset_core": reset_core,
+    "reset_steer": reset_steer,
+    "reset_ahb": reset_ahb,
+    "reset_minimum": reset_minimum,
+    "phases_a": lambda: phases("phases_a", 199),
+    "phases_b": lambda: phases("phases_b", 1601),
+    "ahb": ahb,
 }
 
 
