@@ -518,6 +518,9 @@ module bte_tb;
     forever begin
       @(posedge steer_clk);
       steer_edge_time = $realtime;
+
+      // Outputs are read shortly after the edge that registered them, which
+      // keeps zero-delay netlists with buffered clocks free of races.
       if (!steer_rst_n) begin
         if (steer_reset_edges < 1000) steer_reset_edges++;
       end else
