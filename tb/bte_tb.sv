@@ -489,11 +489,18 @@ module bte_tb;
     end
   endtask
 
+  // Words that may be lost often repeat one value (a reset beam steers by
+  // zero), so an overdue one is skipped even when its value matches.
+  function automatic bit overdue(input logic [127:0] word);
+    return word[95:64] != 0 && steer_edge_time > core_edge_time(word[95:64]) + LateWordCycles * core_period;
+  endfunction
+
   task automatic check_steer_word();
     logic [34:0]  got;
     logic [127:0] expected;
     got = {steer_beam, steer_azimuth, steer_elevation};
-    while (steer_index < n_steer && steer_words[steer_index][100] && steer_words[steer_index][34:0] != got) begin
+    while (steer_index < n_steer && steer_words[steer_index][100]
+           && (steer_words[steer_index][34:0] != got || overdue(steer_words[steer_index]))) begin
       lost_words++;
       steer_index++;
     end
