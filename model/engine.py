@@ -160,7 +160,6 @@ class Engine:
 
         self.segment = [0] * BEAMS
         self.prediction = [Context(0, 0, 0, 0, 0, 0) for _ in range(BEAMS)]
-        self.context = [None] * BEAMS
         self.frame = [None] * BEAMS
         self.phase = [0] * BEAMS
         self.integrator = [[0, 0] for _ in range(BEAMS)]
@@ -301,7 +300,6 @@ class Engine:
             frame = Frame(beam, context, self.generation[prediction.candidate], start=port)
             self.log_read(("gen", prediction.candidate), port + 1)
             self.frame[beam] = frame
-            self.context[beam] = context
             candidate = self.serving[beam]
             probe = (self.control >> (8 + beam)) & 1
             self.log_read(("serving", beam), port + 1)

@@ -248,7 +248,6 @@ class Planner:
         self.line = line
         self.segment = [0] * 8
         self.last_request = -1000
-        self.starts = []
 
     def idle(self, cycles):
         self.line += cycles
@@ -258,7 +257,6 @@ class Planner:
         if segment == 0:
             self.line = max(self.line, self.last_request + 24)
             self.last_request = self.line
-        self.starts.append((self.line, beam, segment, length))
         self.line = self.run.burst(self.line, beam, length, gaps, junk_index, samples)
         self.segment[beam] = (segment + 1) % 8
         return self.line
@@ -270,9 +268,6 @@ class Planner:
                 self.run.random.shuffle(order)
             for beam in order:
                 self.burst(beam)
-
-    def reset(self):
-        self.segment = [0] * 8
 
 
 def standard_setup(run, beams, control=0, threshold=0x400, rank=0, max_age=0x10, kp=(4, 16), ki=(96, 160),

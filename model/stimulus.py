@@ -62,7 +62,6 @@ class Scene:
         self.applied = (0, 0)
         self.tiny_schedule = []
         self.alphas = []
-        self.code = None
 
     def freeze_noise(self):
         self.frozen = {}
