@@ -57,7 +57,7 @@ module bte_beam_in (
   output logic         sums_probe,
   output logic [4:0]   sums_candidate,
   output logic [15:0]  sums_time,
-  output logic [2:0]   sums_generation,
+  output logic [2:0]   measure_generation,
 
   output logic         frame_read,
   output logic         frame_dropped,
@@ -253,11 +253,19 @@ module bte_beam_in (
     end
   end
 
+  // Samples outside a burst are zeroed, so the slice accumulators can add
+  // every cycle without a hold
   always_ff @(posedge clk) begin
-    framed_address  <= {burst_beam, burst_segment};
-    framed_sigma    <= clamp_pair(port_sigma);
-    framed_delta_az <= clamp_pair(port_delta_az);
-    framed_delta_el <= clamp_pair(port_delta_el);
+    framed_address <= {burst_beam, burst_segment};
+    if (starts || continues) begin
+      framed_sigma    <= clamp_pair(port_sigma);
+      framed_delta_az <= clamp_pair(port_delta_az);
+      framed_delta_el <= clamp_pair(port_delta_el);
+    end else begin
+      framed_sigma    <= 24'd0;
+      framed_delta_az <= 24'd0;
+      framed_delta_el <= 24'd0;
+    end
   end
 
   // Sample delay line, stages 2 to 8
@@ -326,12 +334,15 @@ module bte_beam_in (
   assign frame_closes = (completes || cuts) && burst_segment == 3'd7;
   assign read_accept  = frame_closes && since_read[4];
 
+  // Both frame counters step on W, like the segment write
+  logic [12:0] dropped;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      since_read    <= 5'd16;
-      frame_dropped <= 1'b0;
+      since_read <= 5'd16;
+      dropped    <= '0;
     end else begin
-      frame_dropped <= frame_closes && !since_read[4];
+      dropped <= {dropped[11:0], frame_closes && !since_read[4]};
       if (read_accept) begin
         since_read <= 5'd1;
       end else if (!since_read[4]) begin
@@ -341,13 +352,13 @@ module bte_beam_in (
   end
 
   // Readout timing, bit k high in cycle F + k
-  logic [24:0] readout;
+  logic [39:0] readout;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       readout <= '0;
     end else begin
-      readout <= {readout[23:0], read_accept};
+      readout <= {readout[38:0], read_accept};
     end
   end
 
@@ -410,6 +421,7 @@ module bte_beam_in (
   logic [4:0]  held_candidate;
   logic [15:0] held_time;
   logic [2:0]  held_generation;
+  logic [2:0]  sums_generation;
 
   always_ff @(posedge clk) begin
     if (readout[11]) begin
@@ -441,6 +453,23 @@ module bte_beam_in (
     end
   end
 
-  assign frame_read = sums_valid;
+  // The clear generation waits for the measurement on W + 38. It is copied
+  // on W + 28, and the next frame replaces sums_generation on W + 29 at the
+  // earliest.
+  always_ff @(posedge clk) begin
+    if (readout[39]) begin
+      measure_generation <= sums_generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_read <= 1'b0;
+    end else begin
+      frame_read <= readout[11];
+    end
+  end
+
+  assign frame_dropped = dropped[12];
 
 endmodule

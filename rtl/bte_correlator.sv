@@ -7,7 +7,6 @@
 module bte_correlator (
   input  logic        clk,
   input  logic        rst,
-  input  logic        triple_valid,
   input  logic        triple_first,
   input  logic        triple_last,
   input  logic        triple_cut,
@@ -58,14 +57,12 @@ module bte_correlator (
     assign sum_q[lane] = base_q + (addend_q ^ {16{negate_q}}) + {15'd0, negate_q};
   end
 
-  // Accumulators
+  // Accumulators. Idle cycles carry zero samples, so the sums hold.
   always_ff @(posedge clk) begin
-    if (triple_valid) begin
-      accumulator_i[0] <= sum_i[0];
-      accumulator_q[0] <= sum_q[0];
-      accumulator_i[1] <= sum_i[1];
-      accumulator_q[1] <= sum_q[1];
-    end
+    accumulator_i[0] <= sum_i[0];
+    accumulator_q[0] <= sum_q[0];
+    accumulator_i[1] <= sum_i[1];
+    accumulator_q[1] <= sum_q[1];
   end
 
   // Spill

@@ -1,7 +1,7 @@
 // Derotation and coherent sum of the two lanes of one slice.
 // Each segment read from the store is rotated by the NCO angle in three
-// stages: the products with the upper and lower six bits of cosine and sine,
-// their combination with the shift by 11, and the derotated register. The
+// stages: Booth radix-4 sums over the low and high three digits of cosine and
+// sine, their combination with the shift by 11, and the derotated register. The
 // eight derotated segments of a frame are summed into 20-bit lane sums, which
 // load the output registers with segment 7 and hold until the next frame.
 // The slice holding lane PROMPT also keeps the sum of segments 0 to 3.
@@ -24,18 +24,57 @@ module bte_derotator #(
   output logic        active
 );
 
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    return {one, two, bits[2]};
+  endfunction
+
+  // Three Booth rows of x and three of y, the digits weighted 1, 4 and 16
+  function automatic logic signed [22:0] booth_sum(
+    input logic signed [15:0] x,
+    input logic [2:0]         x_one,
+    input logic [2:0]         x_two,
+    input logic [2:0]         x_negative,
+    input logic signed [15:0] y,
+    input logic [2:0]         y_one,
+    input logic [2:0]         y_two,
+    input logic [2:0]         y_negative
+  );
+    logic signed [16:0] x_row;
+    logic signed [16:0] y_row;
+    logic signed [22:0] total;
+    total = 23'd0;
+    for (int k = 0; k < 3; k++) begin
+      x_row = x_two[k] ? {x, 1'b0} : (x_one[k] ? {x[15], x} : 17'd0);
+      y_row = y_two[k] ? {y, 1'b0} : (y_one[k] ? {y[15], y} : 17'd0);
+      x_row = x_row ^ {17{x_negative[k]}};
+      y_row = y_row ^ {17{y_negative[k]}};
+      total = total + (23'(x_row) <<< (2 * k)) + (23'(x_negative[k]) << (2 * k))
+                    + (23'(y_row) <<< (2 * k)) + (23'(y_negative[k]) << (2 * k));
+    end
+    return total;
+  endfunction
+
   logic       stage_valid [3];
   logic [2:0] stage_segment [3];
 
-  logic signed [5:0] cosine_high;
-  logic signed [6:0] cosine_low;
-  logic signed [5:0] sine_high;
-  logic signed [6:0] sine_low;
+  // Booth radix-4 digits of cosine and sine, shared by both lanes
+  logic [5:0] cosine_one;
+  logic [5:0] cosine_two;
+  logic [5:0] cosine_negative;
+  logic [5:0] sine_one;
+  logic [5:0] sine_two;
+  logic [5:0] sine_negative;
 
-  assign cosine_high = cosine[11:6];
-  assign cosine_low  = {1'b0, cosine[5:0]};
-  assign sine_high   = sine[11:6];
-  assign sine_low    = {1'b0, sine[5:0]};
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      {cosine_one[j], cosine_two[j], cosine_negative[j]} = booth_digit({cosine[2*j+1], cosine[2*j], (j == 0) ? 1'b0 : cosine[2*j-1]});
+      {sine_one[j], sine_two[j], sine_negative[j]} = booth_digit({sine[2*j+1], sine[2*j], (j == 0) ? 1'b0 : sine[2*j-1]});
+    end
+  end
 
   // Stage tags
   always_ff @(posedge clk) begin
@@ -72,43 +111,29 @@ module bte_derotator #(
     assign in_i = data[32*lane +: 16];
     assign in_q = data[32*lane + 16 +: 16];
 
-    // Half products
-    logic signed [21:0] i_cosine_high;
-    logic signed [21:0] q_sine_high;
-    logic signed [21:0] q_cosine_high;
-    logic signed [21:0] i_sine_high;
-    logic signed [22:0] i_cosine_low;
-    logic signed [22:0] q_sine_low;
-    logic signed [22:0] q_cosine_low;
-    logic signed [22:0] i_sine_low;
-
-    assign i_cosine_high = 22'(in_i * cosine_high);
-    assign q_sine_high   = 22'(in_q * sine_high);
-    assign q_cosine_high = 22'(in_q * cosine_high);
-    assign i_sine_high   = 22'(in_i * sine_high);
-    assign i_cosine_low  = 23'(in_i * cosine_low);
-    assign q_sine_low    = 23'(in_q * sine_low);
-    assign q_cosine_low  = 23'(in_q * cosine_low);
-    assign i_sine_low    = 23'(in_i * sine_low);
-
+    // Booth sums of the low and high digit halves. The high half weighs 64,
+    // and the low sums keep only bits 22:6, because (64h + l) >>> 11 equals
+    // (h + (l >>> 6)) >>> 5.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [22:0] real_low;
     logic signed [22:0] imaginary_low;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign real_low      = i_cosine_low + q_sine_low;
-    assign imaginary_low = q_cosine_low - i_sine_low;
+    assign real_low = booth_sum(in_i, cosine_one[2:0], cosine_two[2:0], cosine_negative[2:0],
+                                in_q, sine_one[2:0], sine_two[2:0], sine_negative[2:0]);
+    assign imaginary_low = booth_sum(in_q, cosine_one[2:0], cosine_two[2:0], cosine_negative[2:0],
+                                     in_i, sine_one[2:0], sine_two[2:0], ~sine_negative[2:0]);
 
-    // The low sums keep only bits 22:6, because (64h + l) >>> 11 equals
-    // (h + (l >>> 6)) >>> 5.
     logic signed [22:0] real_high;
     logic signed [22:0] imaginary_high;
     logic signed [16:0] real_low_top;
     logic signed [16:0] imaginary_low_top;
 
     always_ff @(posedge clk) begin
-      real_high         <= 23'(i_cosine_high) + 23'(q_sine_high);
-      imaginary_high    <= 23'(q_cosine_high) - 23'(i_sine_high);
+      real_high <= booth_sum(in_i, cosine_one[5:3], cosine_two[5:3], cosine_negative[5:3],
+                             in_q, sine_one[5:3], sine_two[5:3], sine_negative[5:3]);
+      imaginary_high <= booth_sum(in_q, cosine_one[5:3], cosine_two[5:3], cosine_negative[5:3],
+                                  in_i, sine_one[5:3], sine_two[5:3], ~sine_negative[5:3]);
       real_low_top      <= real_low[22:6];
       imaginary_low_top <= imaginary_low[22:6];
     end
