@@ -1,0 +1,76 @@
+# Ferberite-BTE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+export FLOW_HOME BUILD THREADS
+
+# Synthesis by OpenROAD-flow-scripts
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT ?= //p' flow/config.mk)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)/orfs) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/bte/base
+SYNTH_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+STAGES = $(BUILD)/bte
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
+
+.PHONY: synth cells floorplan place ci-flow check-flow check-floorplan clean-flow
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) flow/config.mk constraints/bte_func.sdc
+	$(ORFS) synth
+
+# Cells by unit, from a hierarchical run beside the flat one
+cells: $(STAGES)/cells_by_unit.txt
+
+$(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
+	mkdir -p $(STAGES)/logs
+	RTL_FILES='$(RTL)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' OUT=$@ yosys -q -l $(STAGES)/logs/cells.log -c flow/count_cells.tcl
+	cat $@
+
+# Implementation stages, each restartable from the database before it
+define stage
+$(STAGES)/$(1).odb: $(2) flow/$(3).tcl flow/setup.tcl $(SDC)
+	mkdir -p $(STAGES)/logs $(STAGES)/reports
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
+		$(OPENROAD) -log $(STAGES)/logs/$(1).log flow/$(3).tcl
+endef
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call stage,2_2_grid,$(STAGES)/2_1_floorplan.odb,grid))
+$(eval $(call stage,2_3_scan,$(STAGES)/2_2_grid.odb,scan))
+$(eval $(call stage,3_1_global_place,$(STAGES)/2_3_scan.odb,global_place))
+$(eval $(call stage,3_2_repair_design,$(STAGES)/3_1_global_place.odb,repair_design))
+$(eval $(call stage,3_3_detail_place,$(STAGES)/3_2_repair_design.odb,detail_place))
+$(eval $(call stage,3_4_placed,$(STAGES)/3_3_detail_place.odb,repair_timing))
+
+floorplan: $(STAGES)/2_3_scan.odb
+
+place: $(STAGES)/3_4_placed.odb
+
+# Flow checks that CI runs on the globally placed design
+CHECKED = $(STAGES)/3_1_global_place.odb
+
+check-flow: $(CHECKED)
+	MODE=func STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_func.log scripts/check_constraints.tcl
+	MODE=shift OTHER_MODE=func STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_shift.log scripts/check_constraints.tcl
+	STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_layout.log scripts/check_layout.tcl
+
+check-floorplan: $(CHECKED) $(STAGES)/2_3_scan.odb
+	STAGE_INPUT=$< START_INPUT=$(STAGES)/2_3_scan.odb $(OPENROAD) -log $(STAGES)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+ci-flow: check-flow check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(STAGES)

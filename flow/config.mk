@@ -1,0 +1,34 @@
+# OpenROAD-flow-scripts synthesis of bte_top on ASAP7
+
+export DESIGN_NAME = bte_top
+export DESIGN_NICKNAME = bte
+export PLATFORM = asap7
+
+# Sources
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(abspath constraints/bte_func.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Macros, with their typical-only views in both corners
+MACROS = fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Threshold flavours. LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
+# arithmetic at 1 GHz, so adders go through the flow's ABC script instead.
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,80 @@
+# Cells by unit, from a synthesis that keeps each unit of bte_top whole
+# The flat synthesis of the flow loses the unit names of its gates, so this
+# run maps the same RTL with the same settings but stops flattening at the
+# modules that bte_top instantiates.
+yosys -import
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32}
+set libraries {}
+foreach flavour $::env(ASAP7_USE_VT) {
+  lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*]]
+}
+foreach macro $macros {
+  lappend libraries $platform/lib/NLDM/$macro.lib
+}
+set liberty_args {}
+foreach library $libraries {
+  read_liberty -overwrite -setattr liberty_cell -lib $library
+  lappend liberty_args -liberty $library
+}
+set dont_use_args {}
+foreach pattern $::env(SYNTH_DONT_USE) {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# RTL
+set blackboxes {}
+foreach macro $macros {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top bte_top {*}$blackboxes {*}$::env(RTL_FILES)
+hierarchy -check -top bte_top
+
+# Units
+set units {}
+foreach module [split [string trim [tee -q -s result.string select -list-mod bte_top/c:* %M =A:liberty_cell %d]] \n] {
+  if {$module ne "" && $module ne "bte_top"} {
+    lappend units $module
+  }
+}
+foreach unit $units {
+  setattr -mod -set keep_hierarchy 1 =$unit
+}
+
+# Mapping, as in the flow
+synth -top bte_top -flatten -noabc
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+set constraints [file rootname $::env(OUT)].constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]"
+puts $file "set_load 3.898"
+close $file
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D 1000
+opt_clean -purge
+tee -q -o [file rootname $::env(OUT)].stat stat {*}$liberty_args -top bte_top
+
+# Table
+proc cells_in {module} {
+  return [llength [split [string trim [tee -q -s result.string select -list =$module/c:*]] \n]]
+}
+set total 0
+set rows {}
+set glue [cells_in bte_top]
+foreach unit $units {
+  set count [llength [split [string trim [tee -q -s result.string select -list =bte_top/t:$unit]] \n]]
+  set each [cells_in $unit]
+  set glue [expr {$glue - $count}]
+  lappend rows [list $unit $count $each [expr {$count * $each}]]
+  incr total [expr {$count * $each}]
+}
+lappend rows [list "bte_top (own cells)" 1 $glue $glue]
+incr total $glue
+set file [open $::env(OUT) w]
+puts $file [format "%-40s %9s %9s %9s" unit instances each cells]
+foreach row [lsort -integer -decreasing -index 3 $rows] {
+  puts $file [format "%-40s %9d %9d %9d" {*}$row]
+}
+puts $file [format "%-40s %9s %9s %9d" total "" "" $total]
+close $file

@@ -1,0 +1,17 @@
+# Global placement, timing driven
+source flow/setup.tcl
+read_flow_constraints
+
+# A density a little above the 52% start leaves room for repair buffers and
+# keeps the slice buses short. Routability mode is left out because it costs
+# a third more run time, and congestion is judged at global routing.
+global_placement -density 0.62 -timing_driven
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# New buffers join the supply nets
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
