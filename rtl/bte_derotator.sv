@@ -1,7 +1,8 @@
 // Derotation and coherent sum of the two lanes of one slice.
-// Each segment read from the store is rotated by the NCO angle in three
-// stages: Booth radix-4 sums over the low and high three digits of cosine and
-// sine, their combination with the shift by 11, and the derotated register. The
+// Each segment read from the store is rotated by the NCO angle as Booth
+// radix-4 products with cosine and sine, two digits per stage over three
+// stages. Each stage adds its rows to the previous partial sum and drops the
+// low bits that the final shift by 11 no longer needs (4, 4, then 3). The
 // eight derotated segments of a frame are summed into 20-bit lane sums, which
 // load the output registers with segment 7 and hold until the next frame.
 // The slice holding lane PROMPT also keeps the sum of segments 0 to 3.
@@ -13,8 +14,8 @@ module bte_derotator #(
   input  logic        data_valid,
   input  logic [2:0]  data_segment,
   input  logic [63:0] data,
-  input  logic [11:0] cosine,
-  input  logic [11:0] sine,
+  input  logic [17:0] cosine_digits,
+  input  logic [17:0] sine_digits,
   output logic [19:0] sum_west_i,
   output logic [19:0] sum_west_q,
   output logic [19:0] sum_east_i,
@@ -24,82 +25,61 @@ module bte_derotator #(
   output logic        active
 );
 
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic one;
-    logic two;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
-    return {one, two, bits[2]};
-  endfunction
-
-  // Three Booth rows of x and three of y, the digits weighted 1, 4 and 16
-  function automatic logic signed [22:0] booth_sum(
+  // Two Booth rows of x and two of y added to a partial sum. A digit is
+  // {negative, two, one}, and the second digit of each pair weighs 4.
+  function automatic logic signed [20:0] booth_step(
+    input logic signed [16:0] partial,
     input logic signed [15:0] x,
-    input logic [2:0]         x_one,
-    input logic [2:0]         x_two,
-    input logic [2:0]         x_negative,
+    input logic [5:0]         x_digits,
     input logic signed [15:0] y,
-    input logic [2:0]         y_one,
-    input logic [2:0]         y_two,
-    input logic [2:0]         y_negative
+    input logic [5:0]         y_digits
   );
     logic signed [16:0] x_row;
     logic signed [16:0] y_row;
-    logic signed [22:0] total;
-    total = 23'd0;
-    for (int k = 0; k < 3; k++) begin
-      x_row = x_two[k] ? {x, 1'b0} : (x_one[k] ? {x[15], x} : 17'd0);
-      y_row = y_two[k] ? {y, 1'b0} : (y_one[k] ? {y[15], y} : 17'd0);
-      x_row = x_row ^ {17{x_negative[k]}};
-      y_row = y_row ^ {17{y_negative[k]}};
-      total = total + (23'(x_row) <<< (2 * k)) + (23'(x_negative[k]) << (2 * k))
-                    + (23'(y_row) <<< (2 * k)) + (23'(y_negative[k]) << (2 * k));
+    logic signed [20:0] total;
+    total = 21'(partial);
+    for (int k = 0; k < 2; k++) begin
+      x_row = x_digits[3*k+1] ? {x, 1'b0} : (x_digits[3*k] ? {x[15], x} : 17'd0);
+      y_row = y_digits[3*k+1] ? {y, 1'b0} : (y_digits[3*k] ? {y[15], y} : 17'd0);
+      x_row = x_row ^ {17{x_digits[3*k+2]}};
+      y_row = y_row ^ {17{y_digits[3*k+2]}};
+      total = total + (21'(x_row) <<< (2 * k)) + (21'(x_digits[3*k+2]) << (2 * k))
+                    + (21'(y_row) <<< (2 * k)) + (21'(y_digits[3*k+2]) << (2 * k));
     end
     return total;
   endfunction
 
+  // Sine digits with the sign flipped, for Q*C - I*S
+  function automatic logic [5:0] negated(input logic [5:0] digits);
+    return digits ^ 6'b100100;
+  endfunction
+
   logic       stage_valid [3];
-  logic [2:0] stage_segment [3];
+  logic [2:0] stage_segment [2];
+  logic       first_segment;
+  logic       last_segment;
 
-  // Booth radix-4 digits of cosine and sine, shared by both lanes
-  logic [5:0] cosine_one;
-  logic [5:0] cosine_two;
-  logic [5:0] cosine_negative;
-  logic [5:0] sine_one;
-  logic [5:0] sine_two;
-  logic [5:0] sine_negative;
-
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      {cosine_one[j], cosine_two[j], cosine_negative[j]} = booth_digit({cosine[2*j+1], cosine[2*j], (j == 0) ? 1'b0 : cosine[2*j-1]});
-      {sine_one[j], sine_two[j], sine_negative[j]} = booth_digit({sine[2*j+1], sine[2*j], (j == 0) ? 1'b0 : sine[2*j-1]});
-    end
-  end
-
-  // Stage tags
+  // Stage tags, with the segment decoded one stage ahead of the sum
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
       stage_valid[2] <= 1'b0;
+      first_segment  <= 1'b0;
+      last_segment   <= 1'b0;
     end else begin
       stage_valid[0] <= data_valid;
       stage_valid[1] <= stage_valid[0];
       stage_valid[2] <= stage_valid[1];
+      first_segment  <= stage_valid[1] && stage_segment[1] == 3'd0;
+      last_segment   <= stage_valid[1] && stage_segment[1] == 3'd7;
     end
   end
 
   always_ff @(posedge clk) begin
     stage_segment[0] <= data_segment;
     stage_segment[1] <= stage_segment[0];
-    stage_segment[2] <= stage_segment[1];
   end
-
-  logic first_segment;
-  logic last_segment;
-
-  assign first_segment = stage_valid[2] && stage_segment[2] == 3'd0;
-  assign last_segment  = stage_valid[2] && stage_segment[2] == 3'd7;
 
   logic [19:0] total_i [2];
   logic [19:0] total_q [2];
@@ -111,56 +91,62 @@ module bte_derotator #(
     assign in_i = data[32*lane +: 16];
     assign in_q = data[32*lane + 16 +: 16];
 
-    // Booth sums of the low and high digit halves. The high half weighs 64,
-    // and the low sums keep only bits 22:6, because (64h + l) >>> 11 equals
-    // (h + (l >>> 6)) >>> 5.
+    // The low bits of each step only reach the next one through the floor
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [22:0] real_low;
-    logic signed [22:0] imaginary_low;
+    logic signed [20:0] real_first;
+    logic signed [20:0] imaginary_first;
+    logic signed [20:0] real_second;
+    logic signed [20:0] imaginary_second;
+    logic signed [20:0] real_third;
+    logic signed [20:0] imaginary_third;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign real_low = booth_sum(in_i, cosine_one[2:0], cosine_two[2:0], cosine_negative[2:0],
-                                in_q, sine_one[2:0], sine_two[2:0], sine_negative[2:0]);
-    assign imaginary_low = booth_sum(in_q, cosine_one[2:0], cosine_two[2:0], cosine_negative[2:0],
-                                     in_i, sine_one[2:0], sine_two[2:0], ~sine_negative[2:0]);
+    // Digits 0 and 1
+    logic signed [16:0] real_partial_first;
+    logic signed [16:0] imaginary_partial_first;
+    logic signed [15:0] hold_i_first;
+    logic signed [15:0] hold_q_first;
 
-    logic signed [22:0] real_high;
-    logic signed [22:0] imaginary_high;
-    logic signed [16:0] real_low_top;
-    logic signed [16:0] imaginary_low_top;
-
-    always_ff @(posedge clk) begin
-      real_high <= booth_sum(in_i, cosine_one[5:3], cosine_two[5:3], cosine_negative[5:3],
-                             in_q, sine_one[5:3], sine_two[5:3], sine_negative[5:3]);
-      imaginary_high <= booth_sum(in_q, cosine_one[5:3], cosine_two[5:3], cosine_negative[5:3],
-                                  in_i, sine_one[5:3], sine_two[5:3], ~sine_negative[5:3]);
-      real_low_top      <= real_low[22:6];
-      imaginary_low_top <= imaginary_low[22:6];
-    end
-
-    // Combine and shift
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [22:0] real_sum;
-    logic signed [22:0] imaginary_sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [16:0] rotated_i;
-    logic signed [16:0] rotated_q;
-
-    assign real_sum      = real_high + 23'(real_low_top);
-    assign imaginary_sum = imaginary_high + 23'(imaginary_low_top);
+    assign real_first      = booth_step(17'd0, in_i, cosine_digits[5:0], in_q, sine_digits[5:0]);
+    assign imaginary_first = booth_step(17'd0, in_q, cosine_digits[5:0], in_i, negated(sine_digits[5:0]));
 
     always_ff @(posedge clk) begin
-      rotated_i <= real_sum[21:5];
-      rotated_q <= imaginary_sum[21:5];
+      real_partial_first      <= real_first[20:4];
+      imaginary_partial_first <= imaginary_first[20:4];
+      hold_i_first            <= in_i;
+      hold_q_first            <= in_q;
     end
 
-    // Derotated register
+    // Digits 2 and 3
+    logic signed [16:0] real_partial_second;
+    logic signed [16:0] imaginary_partial_second;
+    logic signed [15:0] hold_i_second;
+    logic signed [15:0] hold_q_second;
+
+    assign real_second = booth_step(real_partial_first, hold_i_first, cosine_digits[11:6],
+                                    hold_q_first, sine_digits[11:6]);
+    assign imaginary_second = booth_step(imaginary_partial_first, hold_q_first, cosine_digits[11:6],
+                                         hold_i_first, negated(sine_digits[11:6]));
+
+    always_ff @(posedge clk) begin
+      real_partial_second      <= real_second[20:4];
+      imaginary_partial_second <= imaginary_second[20:4];
+      hold_i_second            <= hold_i_first;
+      hold_q_second            <= hold_q_first;
+    end
+
+    // Digits 4 and 5, derotated register
     logic signed [16:0] derotated_i;
     logic signed [16:0] derotated_q;
 
+    assign real_third = booth_step(real_partial_second, hold_i_second, cosine_digits[17:12],
+                                   hold_q_second, sine_digits[17:12]);
+    assign imaginary_third = booth_step(imaginary_partial_second, hold_q_second, cosine_digits[17:12],
+                                        hold_i_second, negated(sine_digits[17:12]));
+
     always_ff @(posedge clk) begin
-      derotated_i <= rotated_i;
-      derotated_q <= rotated_q;
+      derotated_i <= real_third[19:3];
+      derotated_q <= imaginary_third[19:3];
     end
 
     // Coherent sum
@@ -196,7 +182,13 @@ module bte_derotator #(
     logic [19:0] partial_i;
     logic [19:0] partial_q;
 
-    assign half_segment = stage_valid[2] && stage_segment[2] == 3'd3;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_segment <= 1'b0;
+      end else begin
+        half_segment <= stage_valid[1] && stage_segment[1] == 3'd3;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (half_segment) begin

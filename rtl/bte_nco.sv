@@ -1,16 +1,18 @@
 // Per-beam NCO for the readout of a frame.
 // A start loads the beam's phase and the frame's Doppler step. The angle of
 // segment s is phase + s*step, and its upper eight bits select the cosine and
-// sine, which leave on eight consecutive cycles starting three edges after
-// the start. The beam's phase then advances by eight steps.
+// sine. They leave as Booth radix-4 digits on eight consecutive cycles from
+// the third edge after the start, with digits 2 and 3 one cycle and digits 4
+// and 5 two cycles later, as the derotator stages use them. The beam's phase
+// then advances by eight steps.
 module bte_nco (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
   input  logic [2:0]  start_beam,
   input  logic [23:0] step,
-  output logic [11:0] cosine,
-  output logic [11:0] sine,
+  output logic [17:0] cosine_digits,
+  output logic [17:0] sine_digits,
   output logic        active
 );
 
@@ -73,11 +75,53 @@ module bte_nco (
     endcase
   end
 
+  // Booth digits {negative, two, one}
+  function automatic logic [17:0] booth_digits(input logic [11:0] value);
+    logic [12:0] bits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      booth_digits[3*j]   = bits[2*j+1] ^ bits[2*j];
+      booth_digits[3*j+1] = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j])
+                            || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
+      booth_digits[3*j+2] = bits[2*j+2];
+    end
+  endfunction
+
+  logic [17:0] cosine_encoded;
+  logic [17:0] sine_encoded;
+  logic [5:0]  cosine_later [3];
+  logic [5:0]  sine_later [3];
+
+  assign cosine_encoded = booth_digits(sincos[23:12]);
+  assign sine_encoded   = booth_digits(sincos[11:0]);
+
+  // Staggered digits
   always_ff @(posedge clk) begin
-    cosine <= sincos[23:12];
-    sine   <= sincos[11:0];
+    cosine_digits[5:0]   <= cosine_encoded[5:0];
+    cosine_digits[11:6]  <= cosine_later[0];
+    cosine_digits[17:12] <= cosine_later[2];
+    cosine_later[0]      <= cosine_encoded[11:6];
+    cosine_later[1]      <= cosine_encoded[17:12];
+    cosine_later[2]      <= cosine_later[1];
+    sine_digits[5:0]     <= sine_encoded[5:0];
+    sine_digits[11:6]    <= sine_later[0];
+    sine_digits[17:12]   <= sine_later[2];
+    sine_later[0]        <= sine_encoded[11:6];
+    sine_later[1]        <= sine_encoded[17:12];
+    sine_later[2]        <= sine_later[1];
   end
 
-  assign active = running | lookup;
+  // The last segment's upper digits leave two edges after its lower ones
+  logic [1:0] draining;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 2'd0;
+    end else begin
+      draining <= {draining[0], lookup};
+    end
+  end
+
+  assign active = running | lookup | (|draining);
 
 endmodule

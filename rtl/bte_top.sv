@@ -278,8 +278,8 @@ module bte_top #(
   // NCO
   logic        nco_clock;
   logic        nco_active;
-  logic [11:0] nco_cosine;
-  logic [11:0] nco_sine;
+  logic [17:0] nco_cosine_digits;
+  logic [17:0] nco_sine_digits;
 
   bte_clock_gate u_gate_nco (
     .clk         (core_clock),
@@ -289,14 +289,14 @@ module bte_top #(
   );
 
   bte_nco u_nco (
-    .clk        (nco_clock),
-    .rst        (reset_configuration),
-    .start      (nco_start),
-    .start_beam (nco_beam),
-    .step       (nco_step),
-    .cosine     (nco_cosine),
-    .sine       (nco_sine),
-    .active     (nco_active)
+    .clk           (nco_clock),
+    .rst           (reset_configuration),
+    .start         (nco_start),
+    .start_beam    (nco_beam),
+    .step          (nco_step),
+    .cosine_digits (nco_cosine_digits),
+    .sine_digits   (nco_sine_digits),
+    .active        (nco_active)
   );
 
   // Broadcast tree root
@@ -311,8 +311,8 @@ module bte_top #(
   logic [2*LANES-1:0] root_chips;
   logic               root_read_valid;
   logic [5:0]         root_read_address;
-  logic [11:0]        root_cosine;
-  logic [11:0]        root_sine;
+  logic [17:0]        root_cosine_digits;
+  logic [17:0]        root_sine_digits;
 
   always_ff @(posedge core_clock) begin
     if (reset_slices) begin
@@ -337,8 +337,8 @@ module bte_top #(
     root_delta_el      <= triple_delta_el;
     root_chips         <= chips;
     root_read_address  <= read_address;
-    root_cosine        <= nco_cosine;
-    root_sine          <= nco_sine;
+    root_cosine_digits <= nco_cosine_digits;
+    root_sine_digits   <= nco_sine_digits;
   end
 
   // Broadcast tree middle, one register set per group of three slices
@@ -350,8 +350,8 @@ module bte_top #(
   logic [23:0] middle_sigma [GROUPS];
   logic        middle_read_valid [GROUPS];
   logic [5:0]  middle_read_address [GROUPS];
-  logic [11:0] middle_cosine [GROUPS];
-  logic [11:0] middle_sine [GROUPS];
+  logic [17:0] middle_cosine_digits [GROUPS];
+  logic [17:0] middle_sine_digits [GROUPS];
   logic [23:0] middle_delta_az;
   logic [23:0] middle_delta_el;
 
@@ -378,8 +378,8 @@ module bte_top #(
       middle_write_address[g] <= root_write_address;
       middle_sigma[g]         <= root_sigma;
       middle_read_address[g]  <= root_read_address;
-      middle_cosine[g]        <= root_cosine;
-      middle_sine[g]          <= root_sine;
+      middle_cosine_digits[g] <= root_cosine_digits;
+      middle_sine_digits[g]   <= root_sine_digits;
     end
     middle_delta_az <= root_delta_az;
     middle_delta_el <= root_delta_el;
@@ -425,8 +425,8 @@ module bte_top #(
     logic [3:0]  leaf_chips;
     logic        leaf_read_valid;
     logic [5:0]  leaf_read_address;
-    logic [11:0] leaf_cosine;
-    logic [11:0] leaf_sine;
+    logic [17:0] leaf_cosine_digits;
+    logic [17:0] leaf_sine_digits;
 
     always_ff @(posedge core_clock) begin
       if (reset_slices) begin
@@ -448,8 +448,8 @@ module bte_top #(
       leaf_write_address <= middle_write_address[GROUP_INDEX];
       leaf_chips         <= middle_chips;
       leaf_read_address  <= middle_read_address[GROUP_INDEX];
-      leaf_cosine        <= middle_cosine[GROUP_INDEX];
-      leaf_sine          <= middle_sine[GROUP_INDEX];
+      leaf_cosine_digits <= middle_cosine_digits[GROUP_INDEX];
+      leaf_sine_digits   <= middle_sine_digits[GROUP_INDEX];
     end
 
     if (n == DELTA_SLICE) begin : g_delta_samples
@@ -531,20 +531,20 @@ module bte_top #(
     bte_derotator #(
       .PROMPT_SIDE (HALF_SIDE)
     ) u_derotator (
-      .clk          (slice_clock),
-      .rst          (reset_slices),
-      .data_valid   (data_valid),
-      .data_segment (data_segment),
-      .data         (data),
-      .cosine       (leaf_cosine),
-      .sine         (leaf_sine),
-      .sum_west_i   (sum_west_i),
-      .sum_west_q   (sum_west_q),
-      .sum_east_i   (sum_east_i),
-      .sum_east_q   (sum_east_q),
-      .half_i       (half_i),
-      .half_q       (half_q),
-      .active       (derotator_active)
+      .clk           (slice_clock),
+      .rst           (reset_slices),
+      .data_valid    (data_valid),
+      .data_segment  (data_segment),
+      .data          (data),
+      .cosine_digits (leaf_cosine_digits),
+      .sine_digits   (leaf_sine_digits),
+      .sum_west_i    (sum_west_i),
+      .sum_west_q    (sum_west_q),
+      .sum_east_i    (sum_east_i),
+      .sum_east_q    (sum_east_q),
+      .half_i        (half_i),
+      .half_q        (half_q),
+      .active        (derotator_active)
     );
 
     if (n == DELTA_SLICE) begin : g_delta_sums
