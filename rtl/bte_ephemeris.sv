@@ -253,11 +253,15 @@ module bte_ephemeris (
       pred_doppler <= '0;
       pred_delay <= '0;
     end else if (evaluating && step == 4'(STEP_WRITE) && !discard) begin
-      pred_ready[eval_beam] <= 1'b1;
-      pred_candidate[5 * eval_beam +: 5] <= eval_candidate;
-      pred_probe[eval_beam] <= eval_probe;
-      pred_doppler[24 * eval_beam +: 24] <= doppler_result;
-      pred_delay[24 * eval_beam +: 24] <= clamp24(horner_sum);
+      for (int beam = 0; beam < 8; beam++) begin
+        if (eval_beam == 3'(beam)) begin
+          pred_ready[beam] <= 1'b1;
+          pred_candidate[5 * beam +: 5] <= eval_candidate;
+          pred_probe[beam] <= eval_probe;
+          pred_doppler[24 * beam +: 24] <= doppler_result;
+          pred_delay[24 * beam +: 24] <= clamp24(horner_sum);
+        end
+      end
     end
   end
 

@@ -133,10 +133,12 @@ module bte_regs #(
         INDEX_RANK_CONFIG:     rank_config     <= command_wdata[23:0];
         INDEX_MAX_AGE:         max_age         <= command_wdata[15:0];
         default: begin
-          if (command_address[6:5] == 2'b01) begin
-            serving[5*entry +: 5] <= command_wdata[4:0];
-            kp[8*entry +: 8]      <= command_wdata[15:8];
-            ki[8*entry +: 8]      <= command_wdata[23:16];
+          for (int beam = 0; beam < 8; beam++) begin
+            if (command_address[6:5] == 2'b01 && entry == 3'(beam)) begin
+              serving[5*beam +: 5] <= command_wdata[4:0];
+              kp[8*beam +: 8]      <= command_wdata[15:8];
+              ki[8*beam +: 8]      <= command_wdata[23:16];
+            end
           end
         end
       endcase
@@ -157,8 +159,10 @@ module bte_regs #(
     end else begin
       beam_written <= '0;
       valid_clear  <= '0;
-      if (register_write && command_address[6:5] == 2'b01) begin
-        beam_written[entry] <= 1'b1;
+      for (int beam = 0; beam < 8; beam++) begin
+        if (register_write && command_address[6:5] == 2'b01 && entry == 3'(beam)) begin
+          beam_written[beam] <= 1'b1;
+        end
       end
       if (register_write && index == INDEX_MEAS_VALID) begin
         valid_clear <= command_wdata;
