@@ -22,22 +22,23 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7/bte/base
 SYNTH_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 STAGES = $(BUILD)/bte
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
-RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 
 .PHONY: synth cells floorplan place ci-flow check-flow check-floorplan clean-flow
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) flow/config.mk constraints/bte_func.sdc
-	$(ORFS) synth
+$(SYNTH_NETLIST): $(RTL) flow/config.mk flow/synth.sdc
+	$(ORFS) $(abspath $@)
 
 # Cells by unit, from a hierarchical run beside the flat one
 cells: $(STAGES)/cells_by_unit.txt
 
 $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 	mkdir -p $(STAGES)/logs
-	RTL_FILES='$(RTL)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' OUT=$@ yosys -q -l $(STAGES)/logs/cells.log -c flow/count_cells.tcl
+	RTL_FILES='$(RTL)' RTL_INCLUDES='$(RTL_INCLUDES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' OUT=$@ yosys -q -l $(STAGES)/logs/cells.log -c flow/count_cells.tcl
 	cat $@
 
 # Implementation stages, each restartable from the database before it

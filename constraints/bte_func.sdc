@@ -71,10 +71,11 @@ set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Crossing registers
-# Synchroniser stages are the registers named sync_q in bte_sync and
-# bte_reset_sync, and data that another clock reads while it is held has
-# _held_ in its register name. An empty match stops the read, so that a
-# renamed register can't leave a crossing unbounded.
+# A register that launches a crossing has _cross in its name (flags, Gray
+# pointers, held request and response words, FIFO entries), and the stages
+# of bte_sync and bte_reset_sync are stage_first and stage_second. An empty
+# match stops the read, so that a renamed register can't leave a crossing
+# unbounded.
 proc crossing_registers {pattern {clock ""}} {
   set registers [expr {$clock eq "" ? [all_registers -cells] : [all_registers -cells -clock $clock]}]
   set found {}
@@ -88,47 +89,46 @@ proc crossing_registers {pattern {clock ""}} {
   }
   return $found
 }
+set core_first [crossing_registers *.stage_first* core_clk]
+set ahb_first [crossing_registers *.stage_first* hclk]
+set steer_first [crossing_registers *.stage_first* steer_clk]
 
 # AHB request into core_clk
-# The request flag crosses through a synchroniser while address, data and
-# write flag stay held, so only the transit is bounded and hold is cut.
-set core_stages [crossing_registers *sync_q* core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $core_stages
-set_false_path -hold -from [get_clocks hclk] -to $core_stages
-set ahb_held [crossing_registers *_held_* hclk]
-# Held request registers are read by core_clk only after the flag has
-# crossed, so their transit is bounded like the flag's.
-set_max_delay 1000 -ignore_clock_latency -from $ahb_held -to [get_clocks core_clk]
-set_false_path -hold -from $ahb_held -to [get_clocks core_clk]
+# The request flag and the AHB reset cross through synchronisers, and the
+# address, data and write flag stay held until the request is acknowledged,
+# so only the transit is bounded and hold is cut.
+set ahb_launch [crossing_registers *_cross* hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $core_first
+set_false_path -hold -from [get_clocks hclk] -to $core_first
+set_max_delay 1000 -ignore_clock_latency -from $ahb_launch -to [get_clocks core_clk]
+set_false_path -hold -from $ahb_launch -to [get_clocks core_clk]
 
 # AHB response into hclk
-# The acknowledge flag crosses through a synchroniser and the read data
-# stays held until the slave has taken it.
-set ahb_stages [crossing_registers *sync_q* hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_stages
-set_false_path -hold -from [get_clocks core_clk] -to $ahb_stages
-set core_held [crossing_registers *_held_* core_clk]
-# Read data is held while the acknowledge flag crosses, so its transit is
-# bounded like the flag's.
-set_max_delay 1000 -ignore_clock_latency -from $core_held -to [get_clocks hclk]
-set_false_path -hold -from $core_held -to [get_clocks hclk]
+# The acknowledge flag and the core reset cross through synchronisers, and
+# the response word stays held while the flag crosses.
+set core_launch [crossing_registers *_cross* core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_first
+set_false_path -hold -from [get_clocks core_clk] -to $ahb_first
+set_max_delay 1000 -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
+set_false_path -hold -from $core_launch -to [get_clocks hclk]
 
-# Steering FIFO
-# Gray write pointer into steer_clk and Gray read pointer back into
-# core_clk, one bit changing at a time through the synchronisers.
-set steer_stages [crossing_registers *sync_q* steer_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $steer_stages
-set_false_path -hold -from [get_clocks core_clk] -to $steer_stages
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks steer_clk] -to $core_stages
-set_false_path -hold -from [get_clocks steer_clk] -to $core_stages
-# A FIFO entry is written before the write pointer that announces it
-# crosses, and stays held until the read pointer passes it.
-set_max_delay 1000 -ignore_clock_latency -from $core_held -to [get_clocks steer_clk]
-set_false_path -hold -from $core_held -to [get_clocks steer_clk]
+# Steering FIFO into steer_clk
+# The Gray write pointer crosses through a synchroniser, and an entry is
+# written a cycle before the pointer that announces it and stays until the
+# read pointer passes it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $steer_first
+set_false_path -hold -from [get_clocks core_clk] -to $steer_first
+set_max_delay 1000 -ignore_clock_latency -from $core_launch -to [get_clocks steer_clk]
+set_false_path -hold -from $core_launch -to [get_clocks steer_clk]
+
+# Steering FIFO back into core_clk
+# The Gray read pointer and the steering reset cross through synchronisers.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks steer_clk] -to $core_first
+set_false_path -hold -from [get_clocks steer_clk] -to $core_first
 
 # Reset pins
 # core_rst_n and steer_rst_n are asynchronous and reach only synchroniser
 # stages, so their transit is bounded and hold is cut.
-set reset_stages [crossing_registers *sync_q*]
+set reset_stages [crossing_registers *.stage_*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages

@@ -6,10 +6,10 @@ export PLATFORM = asap7
 
 # Sources
 DESIGN_JSON ?= design.json
-export VERILOG_FILES = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export VERILOG_FILES := $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export VERILOG_INCLUDE_DIRS := $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(abspath constraints/bte_func.sdc)
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SDC_FILE = $(abspath flow/synth.sdc)
 
 # Macros, with their typical-only views in both corners
 MACROS = fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32
@@ -27,6 +27,8 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+# The NCO's sine and cosine table (24 by 256) is a ROM that maps to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Timing corners
 export CORNERS = slow fast

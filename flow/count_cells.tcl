@@ -24,11 +24,14 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 }
 
 # RTL
-set blackboxes {}
+set options {}
 foreach macro $macros {
-  lappend blackboxes --blackboxed-module $macro
+  lappend options --blackboxed-module $macro
 }
-read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top bte_top {*}$blackboxes {*}$::env(RTL_FILES)
+foreach folder $::env(RTL_INCLUDES) {
+  lappend options -I $folder
+}
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top bte_top {*}$options {*}$::env(RTL_FILES)
 hierarchy -check -top bte_top
 
 # Units
