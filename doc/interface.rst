@@ -186,14 +186,16 @@ Each steering word is presented for exactly one ``steer_clk`` cycle with
 ``steer_valid`` high, and words leave in the order in which the loop filter
 made them, at most one a cycle. ``steer_azimuth`` and ``steer_elevation`` are
 the corrections of the loop filter in the array controller's units. The
-outputs are low while ``steer_clk`` logic is in reset.
+outputs are low while ``steer_clk`` logic is in reset, and between words
+``steer_beam``, ``steer_azimuth`` and ``steer_elevation`` hold the last word.
 
 Handover port
 ~~~~~~~~~~~~~
 
 ``demod_handover_valid`` is high for one ``core_clk`` cycle per request, with
 the beam and the candidate to hand over to. Requests of one ranker pass leave
-on consecutive cycles in beam order.
+on consecutive cycles in beam order. The beam and candidate outputs are 0
+after ``core_rst_n`` and hold the last request between requests.
 
 
 AHB-Lite slave
