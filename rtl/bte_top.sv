@@ -101,10 +101,19 @@ module bte_top #(
     .rst_n_out (core_rst_sync_n)
   );
 
-  always_ff @(posedge core_clock) begin
+  // The region registers and the tree registers below carry keep, because
+  // synthesis would otherwise merge registers with equal inputs and undo the
+  // per-region and per-group copies that the floorplan relies on.
+  (* keep *) always_ff @(posedge core_clock) begin
     reset_configuration <= !core_rst_sync_n;
-    reset_slices        <= !core_rst_sync_n;
-    reset_pointing      <= !core_rst_sync_n;
+  end
+
+  (* keep *) always_ff @(posedge core_clock) begin
+    reset_slices <= !core_rst_sync_n;
+  end
+
+  (* keep *) always_ff @(posedge core_clock) begin
+    reset_pointing <= !core_rst_sync_n;
   end
 
   // Register interface signals
@@ -355,32 +364,55 @@ module bte_top #(
   logic [23:0] middle_delta_az;
   logic [23:0] middle_delta_el;
 
-  always_ff @(posedge core_clock) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic        group_valid;
+    logic        group_first;
+    logic        group_last;
+    logic        group_cut;
+    logic [5:0]  group_write_address;
+    logic [23:0] group_sigma;
+    logic        group_read_valid;
+    logic [5:0]  group_read_address;
+    logic [17:0] group_cosine_digits;
+    logic [17:0] group_sine_digits;
+
+    (* keep *) always_ff @(posedge core_clock) begin
       if (reset_slices) begin
-        middle_valid[g]      <= 1'b0;
-        middle_first[g]      <= 1'b0;
-        middle_last[g]       <= 1'b0;
-        middle_cut[g]        <= 1'b0;
-        middle_read_valid[g] <= 1'b0;
+        group_valid      <= 1'b0;
+        group_first      <= 1'b0;
+        group_last       <= 1'b0;
+        group_cut        <= 1'b0;
+        group_read_valid <= 1'b0;
       end else begin
-        middle_valid[g]      <= root_valid;
-        middle_first[g]      <= root_first;
-        middle_last[g]       <= root_last;
-        middle_cut[g]        <= root_cut;
-        middle_read_valid[g] <= root_read_valid;
+        group_valid      <= root_valid;
+        group_first      <= root_first;
+        group_last       <= root_last;
+        group_cut        <= root_cut;
+        group_read_valid <= root_read_valid;
       end
     end
+
+    (* keep *) always_ff @(posedge core_clock) begin
+      group_write_address <= root_write_address;
+      group_sigma         <= root_sigma;
+      group_read_address  <= root_read_address;
+      group_cosine_digits <= root_cosine_digits;
+      group_sine_digits   <= root_sine_digits;
+    end
+
+    assign middle_valid[g]         = group_valid;
+    assign middle_first[g]         = group_first;
+    assign middle_last[g]          = group_last;
+    assign middle_cut[g]           = group_cut;
+    assign middle_write_address[g] = group_write_address;
+    assign middle_sigma[g]         = group_sigma;
+    assign middle_read_valid[g]    = group_read_valid;
+    assign middle_read_address[g]  = group_read_address;
+    assign middle_cosine_digits[g] = group_cosine_digits;
+    assign middle_sine_digits[g]   = group_sine_digits;
   end
 
   always_ff @(posedge core_clock) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      middle_write_address[g] <= root_write_address;
-      middle_sigma[g]         <= root_sigma;
-      middle_read_address[g]  <= root_read_address;
-      middle_cosine_digits[g] <= root_cosine_digits;
-      middle_sine_digits[g]   <= root_sine_digits;
-    end
     middle_delta_az <= root_delta_az;
     middle_delta_el <= root_delta_el;
   end
@@ -400,17 +432,19 @@ module bte_top #(
     localparam int GROUP_INDEX = (n == DELTA_SLICE) ? (n - 1) / GROUP : n / GROUP;
     localparam int HALF_SIDE   = (n == PROMPT_SLICE) ? PROMPT_SIDE : 0;
 
-    // Chips of this slice's two lanes
-    logic [3:0] slice_chips;
-    logic [3:0] middle_chips;
+    // Chips of this slice's two lanes, one chip for both Δ lanes
+    localparam int CHIP_BITS = (n == DELTA_SLICE) ? 2 : 4;
+
+    logic [CHIP_BITS-1:0] slice_chips;
+    logic [CHIP_BITS-1:0] middle_chips;
 
     if (n == DELTA_SLICE) begin : g_delta_chips
-      assign slice_chips = {2{root_chips[2*PROMPT +: 2]}};
+      assign slice_chips = root_chips[2*PROMPT +: 2];
     end else begin : g_sigma_chips
       assign slice_chips = root_chips[4*n +: 4];
     end
 
-    always_ff @(posedge core_clock) begin
+    (* keep *) always_ff @(posedge core_clock) begin
       middle_chips <= slice_chips;
     end
 
@@ -422,13 +456,13 @@ module bte_top #(
     logic [5:0]  leaf_write_address;
     logic [23:0] leaf_west;
     logic [23:0] leaf_east;
-    logic [3:0]  leaf_chips;
+    logic [CHIP_BITS-1:0] leaf_chips;
     logic        leaf_read_valid;
     logic [5:0]  leaf_read_address;
     logic [17:0] leaf_cosine_digits;
     logic [17:0] leaf_sine_digits;
 
-    always_ff @(posedge core_clock) begin
+    (* keep *) always_ff @(posedge core_clock) begin
       if (reset_slices) begin
         leaf_valid      <= 1'b0;
         leaf_first      <= 1'b0;
@@ -444,7 +478,7 @@ module bte_top #(
       end
     end
 
-    always_ff @(posedge core_clock) begin
+    (* keep *) always_ff @(posedge core_clock) begin
       leaf_write_address <= middle_write_address[GROUP_INDEX];
       leaf_chips         <= middle_chips;
       leaf_read_address  <= middle_read_address[GROUP_INDEX];
@@ -453,12 +487,12 @@ module bte_top #(
     end
 
     if (n == DELTA_SLICE) begin : g_delta_samples
-      always_ff @(posedge core_clock) begin
+      (* keep *) always_ff @(posedge core_clock) begin
         leaf_west <= middle_delta_az;
         leaf_east <= middle_delta_el;
       end
     end else begin : g_sigma_samples
-      always_ff @(posedge core_clock) begin
+      (* keep *) always_ff @(posedge core_clock) begin
         leaf_west <= middle_sigma[GROUP_INDEX];
       end
       assign leaf_east = leaf_west;
@@ -496,7 +530,7 @@ module bte_top #(
       .sample_west    (leaf_west),
       .sample_east    (leaf_east),
       .chip_west      (leaf_chips[1:0]),
-      .chip_east      (leaf_chips[3:2]),
+      .chip_east      (leaf_chips[CHIP_BITS-1 -: 2]),
       .spill_valid    (spill_valid),
       .spill_address  (spill_address),
       .spill_data     (spill_data),
