@@ -1,11 +1,10 @@
 // Beam port, burst framing, frame context and readout control.
-// Triples are registered at the port, clamped to a symmetric range and framed
-// into bursts, each of which becomes the current segment of its beam. Segment
-// 0 latches the beam's frame context and requests a new prediction. The
-// triples then pass a delay line that matches the pilot fetch. When a beam's
-// segment 7 is spilled, the frame is either dropped or read back: the read
-// addresses, the NCO start and the context for the combine leave at fixed
-// offsets from the framing edge F of the closing triple, with W = F + 12.
+// Triples are clamped to a symmetric range and framed into bursts, each of
+// which becomes the current segment of its beam, and segment 0 latches the
+// frame context and requests a new prediction. The triples then pass a delay
+// line that matches the pilot fetch. A frame closed by segment 7 on framing
+// edge F is dropped or read back, with W = F + 12 and every readout signal at
+// a fixed offset from F.
 module bte_beam_in (
   input  logic         clk,
   input  logic         rst,

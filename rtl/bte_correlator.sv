@@ -1,9 +1,8 @@
 // Two correlator lanes of one slice.
-// Each lane adds the product of its sample with the conjugate chip, which is
-// a swap and a negate of the sample components, into a 16-bit complex
-// accumulator. A burst's last triple spills the sum including its own product,
-// and a triple that cuts a burst short spills the sum before it and restarts.
-// The spill registers drive the segment-store write port directly.
+// Each lane adds its sample times the conjugate chip, a swap and a negate,
+// into a 16-bit complex accumulator. A burst's last triple spills the sum
+// including its own product, and a triple that cuts a burst short spills the
+// sum before it. The spill registers drive the segment-store write port.
 module bte_correlator (
   input  logic        clk,
   input  logic        rst,
@@ -44,7 +43,7 @@ module bte_correlator (
     assign sample_i = {{4{sample[23]}}, sample[23:12]};
     assign sample_q = {{4{sample[11]}}, sample[11:0]};
 
-    // conjugate chip: swap on odd codes, negate per the QPSK table
+    // Conjugate chip, a swap on odd codes and a negate
     assign addend_i = chip[0] ? sample_q : sample_i;
     assign addend_q = chip[0] ? sample_i : sample_q;
     assign negate_i = chip[1];

@@ -1,11 +1,9 @@
 // Derotation and coherent sum of the two lanes of one slice.
-// Each segment read from the store is rotated by the NCO angle as Booth
-// radix-4 products with cosine and sine, two digits per stage over three
-// stages. Each stage adds its rows to the previous partial sum and drops the
-// low bits that the final shift by 11 no longer needs (4, 4, then 3). The
-// eight derotated segments of a frame are summed into 20-bit lane sums, which
-// load the output registers with segment 7 and hold until the next frame.
-// The slice holding lane PROMPT also keeps the sum of segments 0 to 3.
+// Each segment is rotated by Booth radix-4 products with cosine and sine, two
+// digits per stage over three stages, and each stage drops the low bits that
+// the final shift by 11 no longer needs (4, 4, then 3). The eight derotated
+// segments are summed into 20-bit lane sums, which load the output registers
+// with segment 7 and hold until the next frame.
 module bte_derotator #(
   parameter int PROMPT_SIDE = 0  // 0 none, 1 western lane, 2 eastern lane
 ) (

@@ -1,10 +1,8 @@
 // Per-beam NCO for the readout of a frame.
-// A start loads the beam's phase and the frame's Doppler step. The angle of
-// segment s is phase + s*step, and its upper eight bits select the cosine and
-// sine. They leave as Booth radix-4 digits on eight consecutive cycles from
-// the third edge after the start, with digits 2 and 3 one cycle and digits 4
-// and 5 two cycles later, as the derotator stages use them. The beam's phase
-// then advances by eight steps.
+// The angle of segment s is phase + s*step, and its upper eight bits select
+// the cosine and sine. They leave as Booth radix-4 digits on eight cycles from
+// the third edge after the start, digits 2 to 5 staggered to meet the later
+// derotator stages. The beam's phase then advances by eight steps.
 module bte_nco (
   input  logic        clk,
   input  logic        rst,

@@ -1,9 +1,9 @@
 // Pilot replica memory and the chip window of the current burst.
 // At the first triple of a burst the engine reads WORDS consecutive words of
 // the candidate's pilot, wrapping within its eight words. The words are
-// aligned to the burst's chip offset when the first triple reaches the end of
-// the sample delay line, and the window then moves on by one chip per triple.
-// AHB accesses use the port in cycles that the engine leaves free.
+// aligned to the chip offset when the first triple leaves the sample delay
+// line, and the window moves on by one chip per triple. AHB accesses use the
+// cycles that the engine leaves free.
 module bte_pilot #(
   parameter int LANES = 16
 ) (

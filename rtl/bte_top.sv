@@ -1,10 +1,9 @@
 // Ferberite-BTE multi-beam tracking and handover engine.
 // The beam port feeds a row of two-lane slices through a registered broadcast
-// tree (root, middle, leaf), so every slice accumulates, writes and reads its
-// segment store on the same edge. The slices' coherent sums go east to the
+// tree (root, group, leaf), so every slice accumulates, writes and reads its
+// segment store on the same edge. The coherent sums go east to the
 // measurement stage and the monopulse unit, whose loop filter sends steering
-// words across to steer_clk. The configuration region holds the pilot, the
-// NCO, the ephemeris unit, the ranker and the AHB registers.
+// words across to steer_clk.
 module bte_top #(
   parameter int LANES = 16
 ) (
@@ -350,7 +349,7 @@ module bte_top #(
     root_sine_digits   <= nco_sine_digits;
   end
 
-  // Broadcast tree middle, one register set per group of three slices
+  // Broadcast tree groups, one register set per three slices
   logic        middle_valid [GROUPS];
   logic        middle_first [GROUPS];
   logic        middle_last [GROUPS];
