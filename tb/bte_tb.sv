@@ -321,6 +321,7 @@ module bte_tb;
   bit           core_armed;
   bit           handover_before;
   logic [2:0]   handover_beam_before;
+  logic [7:0]   handover_held;
   int           drain_end;
 
   function automatic bit ahb_idle();
@@ -334,21 +335,31 @@ module bte_tb;
     end else
       core_reset_edges = 0;
 
+    got = {demod_handover_beam, demod_handover_candidate};
     if (core_reset_edges >= 4) begin
       core_armed = 1;
-      if (demod_handover_valid)
-        fail("demod_handover_valid high while core_rst_n is held low");
+      if (demod_handover_valid !== 1'b0 || got !== 8'd0)
+        fail($sformatf("handover outputs not 0 while core_rst_n is held low: valid %b beam %0d candidate %0d",
+                       demod_handover_valid, got[7:5], got[4:0]));
+      handover_held = '0;
       handover_before = 0;
       return;
     end
     if (!core_armed) return;
 
-    if (!demod_handover_valid) begin
+    // Between requests the beam and candidate hold the last request. In the
+    // first edges of a core reset they may already read 0.
+    if (demod_handover_valid !== 1'b1) begin
       handover_before = 0;
+      if (demod_handover_valid !== 1'b0)
+        fail("demod_handover_valid is unknown");
+      else if (got !== handover_held && !(core_reset_edges > 0 && got === 8'd0))
+        fail($sformatf("handover outputs changed between requests: expected beam %0d candidate %0d held, got beam %0d candidate %0d",
+                       handover_held[7:5], handover_held[4:0], got[7:5], got[4:0]));
       return;
     end
+    handover_held = got;
 
-    got = {demod_handover_beam, demod_handover_candidate};
     if (handover_before && demod_handover_beam <= handover_beam_before)
       fail($sformatf("demod_handover_valid held for beam %0d after beam %0d, requests must be single pulses in beam order",
                      demod_handover_beam, handover_beam_before));
@@ -432,6 +443,7 @@ module bte_tb;
     core_armed = 0;
     handover_before = 0;
     handover_beam_before = '0;
+    handover_held = '0;
     drain_end = -1;
     wait (loaded);
     forever begin
@@ -452,9 +464,10 @@ module bte_tb;
   end
 
   // Steering port
-  int  steer_reset_edges;
-  bit  steer_armed;
-  real steer_edge_time;
+  int          steer_reset_edges;
+  bit          steer_armed;
+  real         steer_edge_time;
+  logic [34:0] steer_held;
 
   // Expected words that may be lost and are well overdue count as lost before
   // the next word arrives, so that a STEER_WORDS_LOST read can see them.
@@ -518,9 +531,11 @@ module bte_tb;
   endtask
 
   initial begin : steer_monitor
+    logic [34:0] steer_got;
     steer_reset_edges = 0;
     steer_armed = 0;
     steer_edge_time = 0.0;
+    steer_held = '0;
     wait (loaded);
     forever begin
       @(posedge steer_clk);
@@ -534,14 +549,21 @@ module bte_tb;
         steer_reset_edges = 0;
       #0.1;
 
+      steer_got = {steer_beam, steer_azimuth, steer_elevation};
       if (steer_reset_edges >= 3) begin
         steer_armed = 1;
-        if ({steer_valid, steer_beam, steer_azimuth, steer_elevation} != '0)
+        if ({steer_valid, steer_got} !== '0)
           fail($sformatf("steering outputs not low in steer_rst_n: valid %b beam %0d azimuth %04h elevation %04h",
                          steer_valid, steer_beam, steer_azimuth, steer_elevation));
+        steer_held = '0;
       end else if (steer_armed) begin
         if ($isunknown(steer_valid)) fail("steer_valid is unknown");
-        if (steer_valid) check_steer_word();
+        if (steer_valid) begin
+          check_steer_word();
+          steer_held = steer_got;
+        end else if (steer_got !== steer_held && !(steer_reset_edges > 0 && steer_got === '0))
+          fail($sformatf("steering outputs changed between words: expected beam %0d azimuth %04h elevation %04h held, got beam %0d azimuth %04h elevation %04h",
+                         steer_held[34:32], steer_held[31:16], steer_held[15:0], steer_beam, steer_azimuth, steer_elevation));
       end
     end
   end
