@@ -104,6 +104,7 @@ class Engine:
         self.words_per_burst = arith.pilot_word_count(lanes)
         self.core_resets = []
         self.steer_resets = []
+        self.release_lines = set()
 
         # memories keep their contents through every reset
         self.pilot = [None] * 256
@@ -124,6 +125,7 @@ class Engine:
         self.bypasses = []
         self.kept = []
         self.frames_read = []
+        self.pass_starts = []
         self.engine_reads = {}
         self.engine_writes = {}
         self.ahb_accesses = []
@@ -267,6 +269,8 @@ class Engine:
                 self.frame_triple(line, cycle + 1)
 
     def check_release(self, cycle):
+        if cycle in self.release_lines:
+            return
         for start, end in self.core_resets:
             if end - 2 <= cycle <= end + 6:
                 raise CaseError(f"triple at line {cycle} next to the core reset of lines {start} to {end}")
@@ -465,6 +469,7 @@ class Engine:
     # ranker
 
     def start_pass(self, edge, now):
+        self.pass_starts.append(edge)
         ranking = {"now": now, "best": [], "start": edge}
         for row in range(CANDIDATES):
             self.schedule(edge + 1 + row, RANK_READ, self.rank_read, ranking, row)

@@ -68,6 +68,7 @@ class Run:
         self.steer_events = []
         self.ahb_events = []
         core, steer, ahb = initial_reset
+        self.released = core + 2
         self.core_reset(0, core)
         self.steer_reset(0, steer)
         self.ahb_reset(0, ahb)
@@ -85,6 +86,11 @@ class Run:
     def ahb_reset(self, start, end):
         self.program.add_ahb_reset(start, end)
         self.ahb_events.append((start, end))
+
+    def release_stray(self, line):
+        """A stray placed on purpose next to the release of a core reset."""
+        self.engine.release_lines.add(line)
+        self.slots[line] = Slot(0, 0, ((64, -64), (0, 0), (0, 0)))
 
     def reset_n(self, cycle):
         return int(not any(start <= cycle < end for start, end in self.engine.core_resets))
@@ -317,10 +323,13 @@ def workload():
     common_registers(run, control=0x00FF, threshold=0x400, rank=64 | 6 << 16 | 2 << 20)
     for beam in range(8):
         run.beam_gains(beam, kp=run.random.randrange(4, 16), ki=run.random.randrange(96, 160))
+    # Candidate 7 is biased to the bottom of the list, so the last row of every pass inserts at
+    # the eighth place behind seven entries.
     order = [0, 7, 6, 5, 4, 3, 2, 1]
     for candidate in order:
         satellite = run.satellite(candidate)
-        run.load(satellite, bias=run.random.randrange(-200, 200))
+        bias = run.random.randrange(-200, 200)
+        run.load(satellite, bias=bias - 800 if candidate == 7 else bias)
         scene = run.scenes[candidate]
         scene.paths = [Path(satellite, run.random.randrange(450, 700),
                             azimuth=run.random.randrange(-3000, 3000), elevation=run.random.randrange(-3000, 3000),
@@ -365,8 +374,17 @@ def bursts():
     run = Run("bursts", seed=202)
     program = run.program
     beams = [0, 1, 2, 3]
-    start = standard_setup(run, beams, control=0x000F, rank=32 | 4 << 16 | 1 << 20)
-    plan = Planner(run, start)
+    standard_setup(run, beams, control=0x000F, rank=32 | 4 << 16 | 1 << 20)
+
+    # beam 5 serves a candidate with a constant pilot and no Doppler, for the lane ties below
+    flat = run.satellite(13, doppler=(0, 0, 0), delay=(0, 0, 0), chips=[0] * arith.CHIPS)
+    run.load(flat)
+    run.beam_gains(5, 0, 0, serving=13)
+    plan = Planner(run, align(program.settled() + 32, 16))
+
+    # a stray on the last line that the initial reset ignores and one on the first line it takes
+    for line in (run.released - 1, run.released):
+        run.release_stray(line)
 
     # strays before any burst, then two ordinary frames
     for _ in range(3):
@@ -435,9 +453,35 @@ def bursts():
         for beam in beams:
             pattern = {0: -2048, 1: 2047}.get(round_index) if beam == 1 else None
             plan.burst(beam, samples=extreme(run.random, pattern))
-    plan.rounds(beams, 24)
+    plan.rounds(beams, 8)
+
+    # Lane ties. With one triple per burst on a constant pilot every lane carries the same sums, so
+    # the peak is lane 0 by the tie rule. The sums sit at 16m, where lane 0 one unit lower moves the
+    # peak, and then at 16m + 15, where any lane one unit higher does. Beam 5's first frame only
+    # evaluates its prediction.
+    for _ in range(8):
+        plan.burst(5)
+    for values in ([2001] * 8, [2001] * 7 + [2016]):
+        for value in values:
+            plan.burst(5, samples=lane_tie(value))
+        plan.idle(200)
+    plan.rounds(beams, 8)
+
+    # the last frames of the four beams close 16 cycles apart, with frame times one step apart
+    for beam in beams:
+        while plan.segment[beam]:
+            plan.burst(beam)
+    for beam in beams:
+        if beam:
+            run.jumps.append((plan.line, 1024))
+        plan.burst(beam)
+    plan.rounds(beams, 7)
     end = plan.line
 
+    planned_events(run)
+    for write in [write for write, beam in run.frame_writes if beam == 5][1:]:
+        program.wait(write + 48)
+        program.read(candidate_address(13))
     program.wait(end + 200)
     for address in (SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED, STATUS, MEAS_VALID):
         program.read(address)
@@ -445,10 +489,19 @@ def bursts():
     for address in (SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED):
         program.write(address, 0x1234)
         program.read(address)
-    for index in range(4):
+    for index in range(8):
         program.read(best_register(index))
+    for candidate in beams:
+        program.read(candidate_address(candidate))
+        program.read(candidate_address(candidate) + 4)
     run.simulate(end + 16)
     return run
+
+
+def lane_tie(value):
+    def sample(k):
+        return ((value, value) if k == 0 else (0, 0), (0, 0), (0, 0))
+    return sample
 
 
 def loop():
@@ -604,6 +657,8 @@ def ranker():
         for candidate, bias in biases.items():
             program.write(candidate_address(candidate) + 4, configuration(candidate != 1, bias))
         program.read(MEAS_VALID)
+        for index in range(1, 7):
+            program.read(best_register(index))
 
     def probe_on():
         program.write(CONTROL, 0x1003)
@@ -624,8 +679,11 @@ def ranker():
             raise CaseError("candidate 8 does not outscore candidate 0")
         program.write(RANK_CONFIG, margin["d"] | rank)
 
+    # The CONTROL read is the last transfer before beam 1's next request, which repeats its last
+    # one. Its address bits [4:2] are those of BEAM[1], and it must not forget the request.
     def hysteresis_below():
         program.write(RANK_CONFIG, (margin["d"] - 1) | rank)
+        program.read(CONTROL)
 
     def forget_beam_0():
         program.write(beam_register(0), serving[0] | gains[0])
@@ -872,12 +930,17 @@ def reset_steer():
 
 
 def reset_ahb():
+    passes = reset_ahb_run().engine.pass_starts
+    return reset_ahb_run(passes)
+
+
+def reset_ahb_run(passes=None):
     run = Run("reset_ahb", seed=707)
     program = run.program
     start = standard_setup(run, [0, 1, 2, 3])
     spare = unused_pilot(run, 20, 8)
     start = align(program.settled() + 32, 16)
-    end = traffic(run, start, 75)
+    end = traffic(run, start, 91)
 
     # each pulse lands at its own point of a transfer; a write cut by it repeats the word's value
     pulses = [(1500, 12000), (4700, 12000), (9100, 20000), (13800, 12000), (18300, 30000), (23900, 12000),
@@ -900,6 +963,20 @@ def reset_ahb():
         program.read(pilot_address(word))
         program.read(0x000)
         begin = program.settled() + 40
+
+    # A candidate row read reaches the core side about 15 cycles after its WAIT, as a ranker pass
+    # starts, and waits for the pass's 32 reads. ahb_hresetn comes and goes meanwhile, so the core
+    # side must finish the read without an acknowledge, and the read issued at the release must
+    # get its own data. The first build only finds the pass.
+    if passes:
+        first = next(edge for edge in passes if edge > begin + 40)
+        reset_start = (first + 7) * 1000
+        run.ahb_reset(reset_start, reset_start + 12000)
+        program.wait(first - 11)
+        program.read(candidate_address(0))
+        program.wait((reset_start + 12000) // 1000 - 1)
+        program.read(0x000)
+
     program.wait(end + 200)
     program.read(STATUS)
     program.read_lost()
@@ -1096,7 +1173,7 @@ def ahb():
             program.write(candidate_address(2) + 4, configuration(True, 0))
         else:
             run.load(satellite)
-    spare = run.satellite(5)
+    spare = run.satellite(29)
     run.load(spare)
     run.scenes[1].paths.append(Path(spare, 400))
     start = align(program.settled() + 32, 16)
@@ -1105,7 +1182,7 @@ def ahb():
 
     # read-back of every region while the beams run
     program.wait(start + 100)
-    for word in list(range(0, 8)) + list(range(40, 48)):
+    for word in list(range(0, 8)) + list(range(232, 240)):
         program.read(pilot_address(word))
     for row in (0, 1, 2, 3, 9, 14, 23, 127):
         program.read(ephemeris_address(row))
@@ -1142,10 +1219,31 @@ def ahb():
 
     # serving candidate of beam 1 changed in mid-frame and back
     kp, ki = run.gains[1]
-    for candidate in (5, 1):
+    for candidate in (29, 1):
         program.wait(clear_of_requests(run, program.settled() + 600, 1, [1]))
         program.write(beam_register(1), candidate | kp << 8 | ki << 16)
         program.read(beam_register(1))
+
+    # a configuration write of a candidate that no beam measures, while beam 1's last frame of
+    # candidate 29 and a frame of every other beam are in flight; their measurements are kept
+    program.write(candidate_address(12) + 4, configuration(False, 0))
+    written = program.settled()
+    measured = {}
+    for write, beam in run.frame_writes:
+        if write + 40 > written + 8 and beam not in measured:
+            measured[beam] = write + 40
+    checked = sorted([(measured[1], 29), (measured[0], 0)])
+    for edge, candidate in checked:
+        program.wait(edge + 8)
+        program.read(candidate_address(candidate))
+        program.read(candidate_address(candidate) + 4)
+
+    # beam 2 moved to candidate 29 asks once for candidate 2, and the next pass must not ask again
+    # after a read of BEAM[2], since only a write forgets the request
+    kp, ki = run.gains[2]
+    program.wait(clear_of_requests(run, program.settled() + 16, 2, [2]))
+    program.write(beam_register(2), 29 | kp << 8 | ki << 16)
+    program.read(beam_register(2))
 
     # counters and flags cleared while the engine runs
     program.wait(end + 200)
@@ -1157,12 +1255,16 @@ def ahb():
     program.read_lost()
     for index in range(8):
         program.read(best_register(index))
-    for candidate in (1, 2, 5):
+    for candidate in (1, 2, 29):
         program.read(candidate_address(candidate))
         program.read(candidate_address(candidate) + 4)
     run.simulate(end + 16)
     if not engine.kept:
         raise CaseError("no evaluation met the pending mark")
+    for edge, candidate in checked:
+        frame = next(frame for frame in engine.frames_read if frame.read["W"] + 40 == edge)
+        if frame.read["context"].candidate != candidate or not frame.read.get("valid"):
+            raise CaseError(f"the measurement at edge {edge} is not a valid one of candidate {candidate}")
     return run
 
 

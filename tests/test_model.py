@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import arith  # noqa: E402
 import generate  # noqa: E402
+from engine import Engine, Line  # noqa: E402
 from tables import COS, RECIPROCAL, SIN  # noqa: E402
 
 
@@ -163,6 +164,28 @@ def test_measurement_peak_and_clamps():
     assert arith.measure(lanes, (-(1 << 18), 0), 8)[2] == 32767
 
 
+def test_lane_tie_moves_the_peak():
+    tie = [(16000, 16000)] * 16
+    assert arith.measure(tie, (8000, 8000), 8)[1] == -8
+    lower = list(tie)
+    lower[0] = (16000, 15999)
+    assert arith.measure(lower, (8000, 8000), 8)[1] == -7
+    tie = [(16015, 16015)] * 16
+    higher = list(tie)
+    higher[5] = (16016, 16015)
+    assert arith.measure(tie, (8000, 8000), 8)[1] == -8
+    assert arith.measure(higher, (8000, 8000), 8)[1] == -3
+
+
+def test_strays_at_the_reset_release():
+    engine = Engine()
+    engine.add_core_reset(0, 24)
+    engine.release_lines.update((25, 26))
+    for cycle in range(40):
+        engine.step(Line(int(cycle >= 24), valid=int(cycle in (25, 26)), timestamp=cycle))
+    assert engine.counters["stray"] == 1
+
+
 def test_ranker_ties_keep_candidate_order():
     best = []
     for candidate, value in ((4, 10), (2, 10), (9, 30), (1, 10), (3, -5), (5, 10), (6, 10), (7, 10), (8, 10)):
@@ -173,10 +196,15 @@ def test_ranker_ties_keep_candidate_order():
 
 # the committed cases
 
+def case_folders():
+    """Bench run folders; other test data may share tests/cases."""
+    return sorted(path for path in (ROOT / "tests" / "cases").iterdir() if (path / "counts.hex").exists())
+
+
 def test_cases_regenerate_identically(tmp_path):
     assert generate.main(["--out", str(tmp_path)]) == 0
     committed = ROOT / "tests" / "cases"
-    names = sorted(path.name for path in committed.iterdir())
+    names = [path.name for path in case_folders()]
     assert names == sorted(generate.RUNS)
     for name in names:
         files = sorted(path.name for path in (committed / name).iterdir())
@@ -190,7 +218,7 @@ def read_hex(path):
 
 
 def test_case_files_are_consistent():
-    for folder in sorted((ROOT / "tests" / "cases").iterdir()):
+    for folder in case_folders():
         counts = read_hex(folder / "counts.hex")
         assert len(counts) == 16
         for index, name in enumerate(("core", "ahb", "steer", "handover", "resets")):
