@@ -9,6 +9,13 @@ and writes the stimulus and the expected outputs of every testbench run into
 RTL, checks every steering word, handover request and AHB response against it
 and asserts the AHB-Lite protocol on every ``hclk`` cycle.
 
+Outputs are checked in every cycle, not only when they are valid. Between
+requests ``demod_handover_beam`` and ``demod_handover_candidate`` must hold the
+last request, and from the fourth ``core_clk`` edge of a core reset they must
+be 0. Between words ``steer_beam``, ``steer_azimuth`` and ``steer_elevation``
+must hold the last word, and from the third ``steer_clk`` edge of a steering
+reset they must be 0. In the first edges of a reset either value is accepted.
+
 The stimulus looks like the real thing: each beam sees one or more
 satellites, each with its QPSK pilot at a code offset and a Doppler drift that
 follow its ephemeris, Gaussian noise, and Δ channels proportional to the
@@ -26,8 +33,8 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 16. Together they take about 185,000 core cycles and
-5.8 MB of case files.
+All runs use ``LANES`` = 16. Together they take about 187,000 core cycles and
+5.9 MB of case files, and about 4 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +48,9 @@ All runs use ``LANES`` = 16. Together they take about 185,000 core cycles and
        setup. The figure window prints ``triples_per_cycle``,
        ``update_interval_cycles`` and ``pointing_latency_ns`` and gives the
        activity for power. The ``steer_clk`` phase puts the pointer 3.1 ns
-       before a ``steer_clk`` edge.
+       before a ``steer_clk`` edge. Candidate 7 carries a low bias, so the
+       last row of every pass is inserted at the eighth place behind seven
+       entries.
      - 25,200
    * - ``ahb``
      - Reset values of every register, IDLE with ``ahb_hsel`` low and high,
@@ -51,16 +60,24 @@ All runs use ``LANES`` = 16. Together they take about 185,000 core cycles and
        row ``4c + 3`` of every candidate, read-back of every region while the
        beams run, the read latch across regions and across a measurement
        write, a rewrite of a serving candidate's ephemeris with an evaluation
-       falling on the pending mark, serving changes in mid-frame, and clears
-       of counters and valid flags.
+       falling on the pending mark, serving changes in mid-frame, a
+       configuration write of an unmeasured candidate while frames of
+       candidates 0 and 29 are in flight (both measurements are kept), beam 2
+       moved to candidate 29 with one request for candidate 2 and no repeat at
+       the next pass, with a read of ``BEAM[2]`` as the last transfer before
+       it (only a write forgets the request), and clears of counters and
+       valid flags.
      - 25,300
    * - ``bursts``
      - Strays before any burst and after a burst, gapped and out-of-order
        bursts with junk beam indices after the first triple, one beam's frames
        back to back, a short burst in mid-frame, a short segment 7 cut by the
        same beam's segment 0, a dropped frame, a write to the beam under
-       readout, and whole frames of -2048 and 2047.
-     - 14,400
+       readout, whole frames of -2048 and 2047, strays on the last line that
+       the initial core reset ignores and on the first it takes, lane ties
+       (below), and last frames of the four beams that close 16 cycles apart
+       with frame times one step apart, read back from the candidate rows.
+     - 17,100
    * - ``loop``
      - Both integrator rails on both axes, low SINR, the Doppler and delay
        rails of the ephemeris, zero |Σ|², |Σ|² of 1, 5 and 9 (normalisation
@@ -71,7 +88,10 @@ All runs use ``LANES`` = 16. Together they take about 185,000 core cycles and
      - An empty list, a tie, the hysteresis at its boundary and one below,
        repeat suppression and a forgotten request, a probing beam skipped, a
        serving change, age expiry clearing a flag, a ranker read in the cycle
-       of a measurement write, and a clear of a measurement in flight.
+       of a measurement write, and a clear of a measurement in flight. All
+       ``BEST`` registers are read after the first pass, whose list is empty.
+       The last transfer before beam 1's first suppressed repeat reads
+       ``CONTROL``, whose address bits [4:2] are those of ``BEAM[1]``.
      - 26,500
    * - ``reset_core``
      - ``core_rst_n`` for 200 and 40 cycles in mid-traffic with a word in the
@@ -88,8 +108,10 @@ All runs use ``LANES`` = 16. Together they take about 185,000 core cycles and
    * - ``reset_ahb``
      - Eight ``ahb_hresetn`` pulses at points through a transfer and its
        handshake, each followed by a write and read-back in the first cycle
-       after the release, with the beams running.
-     - 10,600
+       after the release, with the beams running. A ninth pulse falls while
+       a candidate row read waits for a ranker pass, and the read issued at
+       the release must get its own data.
+     - 11,600
    * - ``reset_minimum``
      - All three resets at their minimum length from the start, 29
        ``steer_rst_n`` pulses at 800 ps steps across a FIFO transfer, 11
@@ -110,9 +132,22 @@ The model tests in ``tests/test_model.py`` check the pilot chip window at every
 even ``LANES`` from 12 to 20 and every start offset (and that one word fewer
 misses chips at offsets 14 and 15 of a word at ``LANES`` = 20), the
 arithmetic corner cases (symmetric clamp, L(x), the monopulse shifts for m
-below 4, the loop and ephemeris rails, measurement clamps, ranker ties), that
-the generator rewrites every case file byte for byte, and the workload's
-steering words against a separate, plain reading of the specification.
+below 4, the loop and ephemeris rails, measurement clamps, lane ties, ranker
+ties), the strays next to a reset release, that the generator rewrites every
+case file byte for byte, and the workload's steering words against a
+separate, plain reading of the specification.
+
+Lane ties
+~~~~~~~~~
+
+Beam 5 of the ``bursts`` run serves candidate 13, whose pilot is one constant
+chip and whose ephemeris has no Doppler, so every segment is derotated by the
+angle 0. Each burst carries one triple, and every lane then holds the same
+sums. The peak is lane 0 by the tie rule, and the measurement reads a delay
+residual of -8. The first measured frame puts both coherent sums of every lane
+at 16,000, where a lane 0 sum one unit lower moves the peak to lane 1. The
+second puts them at 16,015, where any lane one unit higher takes the peak. Each
+measurement is read from the candidate row before the next one is written.
 
 
 Case files
@@ -217,12 +252,13 @@ event that meet.
 
 Resets are placed the same way. ``core_rst_n`` low on lines a to b-1 resets
 the engine from edge a+2 to edge b+3, so a triple is taken from line b+2. The
-generator keeps triples off lines b-2 to b+6 and keeps measurement writes and
-pass ends three cycles before to six after edge a+2. A steering word written
-into the FIFO from 20 cycles before edge a+2 to nine after it is marked
-may-be-lost. A transfer whose window lies in lines a+28 to b+2 expects ERROR,
-one clear of lines a-4 to b+24 expects OKAY, and any other becomes code 0x0A.
-A steering word written into the FIFO from 14 ns before a ``steer_rst_n``
+generator keeps triples off lines b-2 to b+6, except for the two strays of the
+``bursts`` run on lines b+1 and b+2 of the initial reset, and keeps measurement
+writes and pass ends three cycles before to six after edge a+2. A steering
+word written into the FIFO from 20 cycles before edge a+2 to nine after it is
+marked may-be-lost. A transfer whose window lies in lines a+28 to b+2 expects
+ERROR, one clear of lines a-4 to b+24 expects OKAY, and any other becomes code
+0x0A. A steering word written into the FIFO from 14 ns before a ``steer_rst_n``
 pulse to 14 ns after it is marked may-be-lost, and ``STEER_WORDS_LOST`` is
 then checked through code 0x09, or not at all once a core reset has marked a
 word. A transfer in flight when ``ahb_hresetn`` falls becomes code 0x0A, and
@@ -256,3 +292,5 @@ below, and the cases avoid depending on it where they can.
 * Pending marks are unknown until row ``4c + 3`` is written, and ``PENDING``
   is only checked once all 32 are known.
 * A transfer to an address in 0x050 to 0x05C answers ERROR.
+* The ``reset_ahb`` run is built twice. The first build finds the ranker pass
+  that the ninth pulse is placed against, and the traffic is the same in both.
