@@ -33,7 +33,7 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 16. Together they take about 187,000 core cycles and
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 187,000 core cycles and
 5.9 MB of case files, and about 4 s in Verilator.
 
 .. list-table::

@@ -98,7 +98,7 @@ class Word:
 
 
 class Engine:
-    def __init__(self, lanes=16):
+    def __init__(self, lanes=12):
         self.lanes = lanes
         self.prompt = lanes // 2
         self.words_per_burst = arith.pilot_word_count(lanes)

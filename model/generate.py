@@ -47,7 +47,7 @@ class Slot:
 
 
 class Run:
-    def __init__(self, name, seed, lanes=16, phase=1500, timestamp=0x0000_3C00_0000, initial_reset=(24, 20000, 20000)):
+    def __init__(self, name, seed, lanes=12, phase=1500, timestamp=0x0000_3C00_0000, initial_reset=(24, 20000, 20000)):
         self.name = name
         self.random = random.Random(seed)
         self.lanes = lanes

@@ -5,7 +5,7 @@
 // measurement stage and the monopulse unit, whose loop filter sends steering
 // words across to steer_clk.
 module bte_top #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

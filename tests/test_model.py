@@ -265,7 +265,8 @@ def test_workload_words_recomputed_independently():
             values.append(min(max(signed(low, 24) + h, -(1 << 23)), (1 << 23) - 1))
         return values
 
-    lanes, prompt = 16, 8
+    lanes = 12
+    prompt = lanes // 2
     threshold = registers.get(0x008, 0x100)
     prediction, context = [None] * 8, [None] * 8
     segment, phase = [0] * 8, [0] * 8
