@@ -310,7 +310,7 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4254_1001 at ``LANES`` = 16
+     - 0x4254_0C01 at ``LANES`` = 12
      - [31:16] 0x4254, [15:8] ``LANES``, [7:0] version 1
    * - 0x004
      - ``CONTROL``

@@ -32,14 +32,14 @@ Parameters and sizes
      - value
      - meaning
    * - ``LANES``
-     - 16 (even, 12 to 20)
-     - Σ delay lanes
+     - 12 (even, 12 to 20)
+     - Σ delay lanes, set from the first synthesis
    * - ``SLICES``
-     - (``LANES`` + 2) / 2 = 9
+     - (``LANES`` + 2) / 2 = 7
      - two-lane slices, one segment-store macro each; the eastern one holds
        the ΔAz and ΔEl prompt lanes
    * - ``PROMPT``
-     - ``LANES`` / 2 = 8
+     - ``LANES`` / 2 = 6
      - Σ lane whose chip also drives the Δ lanes
    * - beams
      - 8
