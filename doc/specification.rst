@@ -548,9 +548,10 @@ sampled on the first edge after it rises is therefore taken.
 The crossing state must never change under a domain that is still sampling
 it. Each side of a crossing therefore also receives its partner's reset
 through a ``bte_sync`` (assertion and release both synchronised). The partner's
-reset is the output of the partner's ``bte_reset_sync`` (for the AHB side, the
-front end's reset), so a side resumes only once its partner is itself out of
-reset. Then:
+reset is the output of the partner's ``bte_reset_sync`` (for the AHB side, an
+``hclk`` register that follows ``ahb_hresetn``, because the pin itself carries
+the AHB input budget), so a side resumes only once its partner is itself out
+of reset. Then:
 
 #. While its own reset or its partner's synchronised reset is asserted, a side
    starts no crossing action: no FIFO read or write, no new request and no

@@ -196,9 +196,17 @@ module bte_ahb (
   logic       abandoned;
   logic       take;
 
+  // The pin carries the 2.0 ns input budget of an hclk input, so the core
+  // side synchronises a register that follows it rather than the pin.
+  logic ahb_running_cross;
+
+  always_ff @(posedge hclk) begin
+    ahb_running_cross <= ahb_hresetn;
+  end
+
   bte_sync u_sync_ahb_reset (
     .clk (core_clk),
-    .d   (ahb_hresetn),
+    .d   (ahb_running_cross),
     .q   (ahb_running)
   );
 
