@@ -59,25 +59,31 @@ opt_clean -purge
 tee -q -o [file rootname $::env(OUT)].stat stat {*}$liberty_args -top bte_top
 
 # Table
+# The slang front end gives each instance a module of its own, named
+# MODULE$PATH, so instances are gathered under their RTL module.
 proc cells_in {module} {
   return [llength [split [string trim [tee -q -s result.string select -list =$module/c:*]] \n]]
 }
-set total 0
-set rows {}
 set glue [cells_in bte_top]
+set table {}
 foreach unit $units {
   set count [llength [split [string trim [tee -q -s result.string select -list =bte_top/t:$unit]] \n]]
-  set each [cells_in $unit]
   set glue [expr {$glue - $count}]
-  lappend rows [list $unit $count $each [expr {$count * $each}]]
-  incr total [expr {$count * $each}]
+  set name [lindex [split $unit $] 0]
+  dict incr table $name,instances $count
+  dict incr table $name,cells [expr {$count * [cells_in $unit]}]
 }
-lappend rows [list "bte_top (own cells)" 1 $glue $glue]
-incr total $glue
+set rows [list [list "bte_top (own cells)" 1 $glue]]
+set total $glue
+foreach key [dict keys $table *,cells] {
+  set name [lindex [split $key ,] 0]
+  lappend rows [list $name [dict get $table $name,instances] [dict get $table $key]]
+  incr total [dict get $table $key]
+}
 set file [open $::env(OUT) w]
-puts $file [format "%-40s %9s %9s %9s" unit instances each cells]
-foreach row [lsort -integer -decreasing -index 3 $rows] {
-  puts $file [format "%-40s %9d %9d %9d" {*}$row]
+puts $file [format "%-24s %9s %9s" unit instances cells]
+foreach row [lsort -integer -decreasing -index 2 $rows] {
+  puts $file [format "%-24s %9d %9d" {*}$row]
 }
-puts $file [format "%-40s %9s %9s %9d" total "" "" $total]
+puts $file [format "%-24s %9s %9d" total "" $total]
 close $file

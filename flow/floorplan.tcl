@@ -3,8 +3,35 @@ source flow/setup.tcl
 read_flow_constraints
 
 # Outline
-# Die and core edges fall on whole sites (0.054 um) and rows (0.27 um).
-initialize_floorplan -die_area {0 0 346.032 69.12} -core_area {1.08 1.08 344.952 68.04} -site asap7sc7p5t
+# Until RTL freeze the core is sized from the netlist as a 5:1 strip: the
+# cell area after scan (each DFFHQN counted as its SDFH) at 52%, plus every
+# macro with its halo and pin channel. Die and core edges fall on whole sites
+# (0.054 um) and rows (0.27 um), with the core 1.08 um inside the die.
+set channel 5.4
+set halo 1.08
+set cell_area 0.0
+set keepout_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master isBlock]} {
+    set keepout_area [expr {$keepout_area + ($width + $channel + $halo) * ($height + $halo)}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set width [expr {[[[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] getWidth] / double($dbu)}]
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+}
+set core_area [expr {$cell_area / 0.52 + $keepout_area}]
+set core_height [expr {ceil(sqrt($core_area / 5) / 0.27) * 0.27}]
+set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set die_width [expr {$core_width + 2.16}]
+set die_height [expr {$core_height + 2.16}]
+puts [format "Outline: %.0f um2 of cells after scan, die %.3f by %.3f um" $cell_area $die_width $die_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -50,8 +77,6 @@ puts "Regions: configuration from $core_left, $slices slices of $slice_width um 
 # and its pin edge (M4, west) facing its own logic across a pin channel.
 # Origins sit on 0.432 um in x (sites and M5 tracks) and 0.048 um in y, so
 # the macro pins line up with the M4 tracks.
-set channel 5.4
-set halo 1.08
 set keepouts {}
 proc place_against_north {inst left} {
   global block dbu core_top channel halo keepouts
