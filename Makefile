@@ -7,8 +7,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 THREADS ?= 8
+GPL_TIMING_DRIVEN ?= 1
 DESIGN_JSON ?= design.json
-export FLOW_HOME BUILD THREADS
+export FLOW_HOME BUILD THREADS GPL_TIMING_DRIVEN
 
 # Synthesis by OpenROAD-flow-scripts
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -60,8 +61,8 @@ floorplan: $(STAGES)/2_3_scan.odb
 
 place: $(STAGES)/3_4_placed.odb
 
-# Flow checks that CI runs on the globally placed design
-CHECKED = $(STAGES)/3_1_global_place.odb
+# Flow checks that CI runs on the legally placed design
+CHECKED = $(STAGES)/3_3_detail_place.odb
 
 check-flow: $(CHECKED)
 	MODE=func STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_func.log scripts/check_constraints.tcl
@@ -75,3 +76,31 @@ ci-flow: check-flow check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAGES)
+
+# Function: lock, design, bench and mutants by signoff, and the model's own tests
+SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
+
+.PHONY: bench mutants test cases early ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+
+test:
+	python3 -m pytest -q tests/test_model.py
+
+cases:
+	python3 model/generate.py
+
+# Constraints and taps of the legally placed design
+early: $(CHECKED)
+	$(SIGNOFF) --early $(CHECKED) --out $(BUILD)/signoff/early
+
+# The test command of CI. Global placement goes without its timing-driven
+# mode here, since CI judges constraints, legality and supplies, not slack.
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) test
+	$(MAKE) ci-flow early GPL_TIMING_DRIVEN=0
