@@ -89,9 +89,19 @@ proc crossing_registers {pattern {clock ""}} {
   }
   return $found
 }
-set core_first [crossing_registers *.stage_first* core_clk]
-set ahb_first [crossing_registers *.stage_first* hclk]
-set steer_first [crossing_registers *.stage_first* steer_clk]
+
+# Only the D pin of a first stage takes the crossing. Its scan pins come from
+# the test ports of its own domain and keep their ordinary timing.
+proc data_pins {registers} {
+  set pins {}
+  foreach register $registers {
+    lappend pins [get_pins [get_full_name $register]/D]
+  }
+  return $pins
+}
+set core_first [data_pins [crossing_registers *.stage_first* core_clk]]
+set ahb_first [data_pins [crossing_registers *.stage_first* hclk]]
+set steer_first [data_pins [crossing_registers *.stage_first* steer_clk]]
 
 # AHB request into core_clk
 # The request flag and the AHB reset cross through synchronisers, and the
