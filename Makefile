@@ -80,7 +80,7 @@ clean-flow:
 # Function: lock, design, bench and mutants by signoff, and the model's own tests
 SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
 
-.PHONY: bench mutants test cases early ci
+.PHONY: bench mutants test cases early ci picture
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -104,3 +104,8 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) test
 	$(MAKE) ci-flow early GPL_TIMING_DRIVEN=0
+
+# Layout picture for the README, generated from the placed database
+picture: $(STAGES)/3_3_detail_place.odb
+	STAGE_INPUT=$< PICTURE=$(BUILD)/placed.ppm $(OPENROAD) scripts/layout_picture.tcl
+	convert $(BUILD)/placed.ppm doc/placed.png

@@ -59,7 +59,9 @@ Plan review
      - Only ``scan_mode`` is held by case analysis in ``shift``;
        ``scan_enable`` stays free there and in the flow's constraints.
      - placed shift-mode timing run, whose endpoint count includes the
-       registers behind every clock gate; sign-off hold in ``shift``
+       registers behind every clock gate, and sign-off hold in ``shift``
+       (the shift constraints pass the flow's constraint check on run
+       ``place-1``; the timing run itself is not done yet)
    * - R5
      - Software rewriting a serving candidate's four ephemeris rows mixed old
        and new coefficients for about 120 ns, and one bad frame could raise a
@@ -95,7 +97,8 @@ Plan review
      - About 52,500 cells at synthesis and a first outline of about 346 by
        69 µm with 21% for the configuration region. The first synthesis
        decides ``LANES`` and the outline.
-     - the first synthesis run's cell count by unit in ``runs/``
+     - run ``synth-1`` in ``runs/`` (cell count by unit); the count came to
+       129,768 at ``LANES`` = 12, so the size finding stands open
    * - R9
      - The farthest register lies about 225 µm from a root at the middle of
        the south edge. An LVT tree came to 330 to 390 ps and an RVT one to

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS in ``func`` with
+ideal clocks (no tree yet), 5% OCV and 30 ps of setup uncertainty; areas are
+standard-cell areas. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (µm²)
+     - record
+   * - synth-1
+     - before 14675f4, ``LANES`` = 16
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,865
+     - `synth-1 <synth-1.rst>`_
+   * - synth-2
+     - 14675f4, ``LANES`` = 12
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,977
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - 14675f4
+     - global placement, timing driven
+     - -1,037.7
+     - -8.4
+     - not run
+     - not run
+     - not run
+     - 19,538
+     - `place-1 <place-1.rst>`_
+   * - place-2
+     - 14675f4
+     - detailed placement (plain global placement, repair_design)
+     - -268.2 (``core_clk``), -1,091.7 (AHB reset crossing)
+     - -134.6
+     - not run
+     - not run
+     - not run
+     - 19,040 before repair
+     - `place-1 <place-1.rst>`_
