@@ -1,0 +1,291 @@
+# The placed design and the flow's settings against the floorplan and scan targets
+# Usage: STAGE_INPUT=placed.odb START_INPUT=scan.odb openroad -exit scripts/check_floorplan.tcl
+
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+}
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+read_db $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_length [expr {[microns [$core xMax]] - $core_left}]
+set slices_left [expr {$core_left + 0.21 * $core_length}]
+set pointing_left [expr {[microns [$core xMax]] - 0.07 * $core_length}]
+
+# Utilisation
+# Cell area over the row area, which excludes the macros, their halos and
+# their pin channels. The start is the netlist after scan insertion, before
+# placement adds buffers, and it must lie within 3 points of 52%.
+proc utilisation {block} {
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [$box dx] * double([$box dy])}]
+  }
+  return [expr {100.0 * $cells / $rows}]
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(START_INPUT)
+set start [utilisation [[$start_db getChip] getBlock]]
+set placed [utilisation $block]
+puts [format "Floorplan: utilisation %.1f%% at the start, %.1f%% after placement" $start $placed]
+if {abs($start - 52.0) > 3.0} {
+  fault [format "utilisation at the start is %.1f%%, not 52%% within 3 points: resize the outline" $start]
+}
+
+# Macros
+# Orientation N, top against the north core edge, segment stores in slice
+# order and each within its own slice, the other three in the configuration
+# region.
+set segment_stores {}
+set others {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    fault "macro $name is in orientation [$inst getOrient], not N"
+  }
+  if {[$core yMax] - [$box yMax] > round(0.048 * $dbu)} {
+    fault "macro $name is [microns [expr {[$core yMax] - [$box yMax]}]] um below the north core edge"
+  }
+  if {[regexp {g_slice\\?\[(\d+)\\?\]} $name -> slice]} {
+    dict set segment_stores $slice $inst
+  } else {
+    lappend others $inst
+  }
+}
+set slices [dict size $segment_stores]
+set slice_width [expr {($pointing_left - $slices_left) / max($slices, 1)}]
+dict for {slice inst} $segment_stores {
+  set box [$inst getBBox]
+  set slice_left [expr {$slices_left + $slice * $slice_width}]
+  if {[microns [$box xMin]] < $slice_left || [microns [$box xMax]] > $slice_left + $slice_width} {
+    fault "segment store of slice $slice lies outside its slice ($slice_left to [expr {$slice_left + $slice_width}] um)"
+  }
+}
+foreach inst $others {
+  if {[microns [[$inst getBBox] xMax]] > $slices_left} {
+    fault "macro [$inst getName] lies outside the configuration region"
+  }
+}
+puts "Floorplan: $slices slices of [format %.1f $slice_width] um, [expr {$slices + [llength $others]}] macros"
+
+# Keep-outs
+# At least 5 um west of each macro (its pin channel) and 1 um around the rest
+# are free of rows and of cells.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - 5 * $dbu}] [expr {[$box yMin] - $dbu}] \
+    [expr {[$box xMax] + $dbu}] [$box yMax]]
+}
+proc inside {keepout box} {
+  lassign $keepout name left bottom right top
+  return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+}
+foreach keepout $keepouts {
+  foreach row [$block getRows] {
+    if {[inside $keepout [$row getBBox]]} {
+      fault "row [$row getName] reaches into the keep-out of [lindex $keepout 0]"
+      break
+    }
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach keepout $keepouts {
+    if {[inside $keepout [$inst getBBox]]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fault "cell [$inst getName] lies in the keep-out of [lindex $keepout 0]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fault "and [expr {$intruders - 5}] more cells in keep-outs"
+}
+
+# Pin sides
+# West AHB and hclk, east steering, south beam and core clock at the middle
+# of the slice region, north demodulator and scan ports over the
+# configuration region.
+set sides {
+  {hclk ahb_*} west
+  {steer_*} east
+  {core_clk core_rst_n beam_*} south
+  {demod_* scan_*} north
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set wanted ""
+  foreach {patterns side} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+    [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+  set region_ok [expr {$edge eq "north" ? $x < $slices_left :
+    $edge eq "south" ? abs($x - ($slices_left + $pointing_left) / 2) < 30 : 1}]
+  if {$wanted eq "" || $edge ne $wanted || !$region_ok} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      fault "pin $name is on the $edge edge at x = [format %.1f $x] um, not where the plan puts it ($wanted)"
+    }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        fault "pin $name is on [[$shape getTechLayer] getName], above M7"
+      }
+    }
+  }
+}
+if {$misplaced > 5} {
+  fault "and [expr {$misplaced - 5}] more pins off their edge"
+}
+
+# Scan
+# Every flop that can scan is an SDFH, and its SE and every clock gate's
+# test enable reach scan_enable, through repair buffers at most. Chains may
+# still be unstitched, which is reported and not failed.
+set from_scan_enable {}
+proc from_scan_enable {net} {
+  global from_scan_enable
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set name [$net getName]
+  if {![dict exists $from_scan_enable $name]} {
+    set found 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_enable"} {
+        set found 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {!$found && [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set found [from_scan_enable [[[$iterm getInst] findITerm A] getNet]]
+      }
+    }
+    dict set from_scan_enable $name $found
+  }
+  return [dict get $from_scan_enable $name]
+}
+set scan_flops 0
+set open_inputs 0
+set kept 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_inputs
+    }
+  } elseif {[string match DFFHQN* $master]} {
+    fault "flop [$inst getName] ($master) was not swapped for a scan flop"
+    continue
+  } elseif {[string match DFFASRHQN* $master]} {
+    incr kept
+    continue
+  } elseif {[string match ICG* $master]} {
+    incr gates
+  } else {
+    continue
+  }
+  if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+    fault "[$inst getName] ($master) has SE off scan_enable"
+  }
+}
+if {!$scan_flops} {
+  fault "the design has no scan flops"
+}
+puts "Scan: $scan_flops scan flops, $kept flops with an asynchronous clear kept out, $gates clock gates"
+if {$open_inputs} {
+  puts "Scan: chains not stitched, $open_inputs scan inputs open"
+}
+
+# Threshold flavours
+# SLVT stays within 35% of the cells.
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "Flavours: %d of %d cells are SLVT (%.1f%%)" $slvt $cells $share]
+if {$share > 35.0} {
+  fault [format "SLVT is %.1f%% of the cells, over 35%%" $share]
+}
+
+# Routing layers
+# Signals stop at M7, and the supply mesh reaches M8 and M9.
+if {[$block getMaxRoutingLayer] > 7} {
+  fault "the flow routes signals up to level [$block getMaxRoutingLayer], above M7"
+}
+foreach net {VDD VSS} {
+  set layers {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer {M1 M5 M8 M9} {
+    if {![dict exists $layers $layer]} {
+      fault "$net has no $layer in its grid"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+      fault "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+foreach item $faults {
+  puts "Floorplan fault: $item"
+}
+if {[llength $faults]} {
+  error "[llength $faults] floorplan faults"
+}
+puts "Floorplan: targets met"
