@@ -10,12 +10,11 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -corner $corner -digits 1
-}
+# report_worst_slack takes no corner here: setup binds at the slow corner and
+# hold at the fast one, so the worst over both is the figure of each.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 report_design_area
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $stages/reports/3_4_setup.rpt
 
