@@ -51,8 +51,20 @@ Diagnosis and fixes.
   restructuring within the fixed pipeline edges of the specification (W+23 and
   W+25), for example forming the saturated and the open correction side by side
   and choosing between them, and were not changed in this session.
-* With 1,808 failing endpoints, ``repair_timing`` at both corners had not
-  finished its first iteration after 30 minutes, so no repaired figure exists.
+* ``repair_timing`` at both corners then took about 50 minutes. It cut the
+  endpoint TNS from -134.6 ns to -3.1 ns and the failing endpoints from 1,808
+  to 60, with 599 buffers and 5,428 resized cells (3,122 of them by a
+  threshold swap), for 0.5% more area. Its worst slack stayed on the AHB reset
+  crossing. The stage then stopped on a report option that this OpenSTA does
+  not have, before writing its database, so the repaired ``core_clk`` WNS was
+  not read. The report is fixed (commit 4636465).
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -1091.692 |   -53757.0 |  -134642.2 |   1808 | u_ahb.u_sync_ahb_reset.stage_fir
+    final |      72 |    5428 |      599 |      5 |   556 |    +0.5% | -1058.674 |   -14100.2 |    -3070.5 |     60 | u_ahb.u_sync_ahb_reset.stage_fir
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [ERROR STA-0562] report_worst_slack -corner is not a known keyword or flag.
 
 Not checked: hold (clocks are ideal until the tree), global-routing overflow,
 shift-mode timing beyond the constraint check, and timing of the RTL after

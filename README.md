@@ -62,8 +62,9 @@ figures are from `runs/` (before the clock tree, so clocks are ideal).
 * **Placed timing.** -0.268 ns at SS after placement, with the worst paths in
   the loop filter, the monopulse scaling and the steering port's lost-word
   sum (runs/place-1.rst). They need RTL restructuring within the fixed pipeline
-  edges. Timing repair at both corners did not finish a first iteration in 30
-  minutes. The AHB reset crossing (-1.09 ns) is fixed in the RTL and the
+  edges. Timing repair at both corners then left 60 failing endpoints and
+  3.1 ns of endpoint TNS after 50 minutes, but stopped on a report before
+  writing its database, so its `core_clk` WNS was not read. The AHB reset crossing (-1.09 ns) is fixed in the RTL and the
   crossing bound no longer covers scan-enable pins, but neither change has
   been placed yet. Listed in `signoff/pending`.
 * **Mutant survivors** (LANES = 12 draw): a reset value of a segment store's
