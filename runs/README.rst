@@ -52,9 +52,10 @@ standard-cell areas. A dash means the stage was not reached.
      - 14675f4
      - detailed placement (plain global placement, repair_design)
      - -268.2 (``core_clk``), -1,091.7 (AHB reset crossing)
-     - -134.6
+     - -134.6 before timing repair, -3.1 (endpoints) after, 60 endpoints
+       failing
      - not run
      - not run
      - not run
-     - 19,040 before repair
+     - 19,040 before repair, +0.5% in timing repair
      - `place-1 <place-1.rst>`_
