@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 write_db $folder/open_supply.odb
-[$inst findITerm VDD] connect [$block findNet VDD]
+global_connect
 
+$other setPlacementStatus PLACED
 $other setOrient R180
 set pin [lindex [[$block findBTerm beam_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
