@@ -71,9 +71,11 @@ proc read_flow_constraints {} {
 
   # scan_enable settles several core_clk cycles before a capture, and shift
   # mode times it against scan_clk, so the flow gives its tree four cycles
-  # instead of racing it against the logic. Its hold check stays as it is.
+  # instead of racing it against the logic. Its hold check stays at the
+  # launch edge, counted in cycles of the capturing clock, which hclk and
+  # steer_clk flops need: counted in core_clk cycles it asked 9 ns of hold.
   set_multicycle_path 4 -setup -from [get_ports scan_enable]
-  set_multicycle_path 3 -hold -from [get_ports scan_enable]
+  set_multicycle_path 3 -hold -end -from [get_ports scan_enable]
 
   # Slew repair alone strings the scan_enable buffers into a chain of
   # eighty, so a fanout limit makes it a tree.
