@@ -59,3 +59,13 @@ standard-cell areas. A dash means the stage was not reached.
      - not run
      - 19,040 before repair, +0.5% in timing repair
      - `place-1 <place-1.rst>`_
+   * - place-3
+     - 28083ce
+     - placement with setup repair (plain global placement)
+     - -28.2 after repair (-238.4 before)
+     - -3.43 after repair (-80.3 before)
+     - -8,820 ps: a flow-constraint error on scan_enable's hold multicycle, fixed in 6762aef and not rerun
+     - not run
+     - not run
+     - +0.3% in timing repair
+     - this table

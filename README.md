@@ -40,7 +40,7 @@ figures are from `runs/` (before the clock tree, so clocks are ideal).
 | mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | `signoff ... --only mutants`, 14675f4 | met |
 | cells | about 50,000 placed instances (plan estimate) | 129,768 at synthesis, `LANES` = 12 | synth-2, 14675f4 | **missed** |
 | utilisation at the start | 52% | 52.4% (53.0% after placement) | place-2, 14675f4 | met |
-| placed setup at SS, `func` | WNS of -0.05 ns or better | -0.268 ns on `core_clk` before timing repair | place-2, 14675f4 | **missed** |
+| placed setup at SS, `func` | WNS of -0.05 ns or better | -0.0282 ns after timing repair (TNS -3.43 ns) | place-3, 28083ce | met (hold not yet meaningful, see runs/) |
 | SLVT share | at most 35% of cells | 24.1% (placed, no clock tree yet) | place-2, 14675f4 | met so far |
 | setup and hold in `func` and `shift` at SS and FF | no negative slack | not run | | open |
 | `core_clk` insertion delay | at most 350 ps | not run (no tree) | | open |
@@ -59,7 +59,7 @@ figures are from `runs/` (before the clock tree, so clocks are ideal).
   products, and to narrow the pipeline registers of the monopulse, ephemeris
   and ranker units. The outline (438.9 by 89.6 µm) follows the netlist until
   RTL freeze.
-* **Placed timing.** -0.268 ns at SS after placement, with the worst paths in
+* **Placed timing.** Run place-3 (`make place GPL_TIMING_DRIVEN=0`, 48 minutes) met the placed target at -28.2 ps after timing repair, TNS -3.43 ns, with the loop filter's word register worst. Before repair it was -0.238 ns (place-2: -0.268 ns), with the worst paths in
   the loop filter, the monopulse scaling and the steering port's lost-word
   sum (runs/place-1.rst). They need RTL restructuring within the fixed pipeline
   edges. Timing repair at both corners then left 60 failing endpoints and
