@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# Bad inputs for scripts/xprop.sh and scripts/check_cells.tcl: each must fail
+# with its own message.
+# Usage: STAGE_INPUT=build/bte/3_5_placed.odb [SCRATCH=build/check_cases] [RTL_DIR=rtl] tests/cases/checks/run.sh
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+SCRATCH=${SCRATCH:-${BUILD:-build}/check_cases}
+RTL_DIR=${RTL_DIR:-rtl}
+THREADS=${THREADS:-4}
+mkdir -p "$SCRATCH"
+wrong=0
+
+# Run a case and require a failure whose output contains the expected text
+expect_failure() {
+  local name=$1 expected=$2 log=$SCRATCH/$1.log
+  shift 2
+  if "$@" > "$log" 2>&1; then
+    echo "case $name: passed, but must fail ($log)"
+    wrong=$((wrong + 1))
+  elif grep -q -F -- "$expected" "$log"; then
+    echo "case $name: fails as it should: $(grep -m1 -F -- "$expected" "$log")"
+  else
+    echo "case $name: fails, but not with \"$expected\" ($log):"
+    grep -E 'FAIL|fault|Error' "$log" | head -5
+    wrong=$((wrong + 1))
+  fi
+}
+
+# Copy of the RTL, and an edit of one of its files that must match exactly once
+rtl_variant() {
+  rm -rf "${SCRATCH:?}/$1"
+  cp -r "$RTL_DIR" "$SCRATCH/$1"
+}
+
+edit_once() {
+  python3 - "$@" <<'EOF' || exit 1
+import re, sys
+path, pattern, replacement = sys.argv[1:]
+text, count = re.subn(pattern, replacement, open(path).read())
+if count != 1:
+    sys.exit(f"{path}: the edit matched {count} times, not once")
+open(path, "w").write(text)
+EOF
+}
+
+# Four-state simulation
+rtl_variant hreadyout_unreset
+edit_once "$SCRATCH/hreadyout_unreset/bte_ahb.sv" \
+  "(if \(!ahb_hresetn\) begin\n *state *<= STATE_IDLE;)\n *ahb_hreadyout <= 1'b1;" '\1'
+expect_failure hreadyout_unreset "control output ahb_hreadyout is x" \
+  env RTL_DIR="$SCRATCH/hreadyout_unreset" OUT="$SCRATCH/xprop_hreadyout" scripts/xprop.sh
+
+rtl_variant handover_unreset
+edit_once "$SCRATCH/handover_unreset/bte_ranker.sv" "\n *handover_valid <= 1'b0;" ""
+expect_failure handover_unreset "control output demod_handover_valid is x" \
+  env RTL_DIR="$SCRATCH/handover_unreset" OUT="$SCRATCH/xprop_handover" scripts/xprop.sh
+
+rtl_variant steer_valid_renamed
+edit_once "$SCRATCH/steer_valid_renamed/bte_top.sv" "output logic        steer_valid," "output logic        steer_strobe,"
+edit_once "$SCRATCH/steer_valid_renamed/bte_top.sv" "\(steer_valid\)" "(steer_strobe)"
+expect_failure steer_valid_renamed "steer_valid is listed but is not an output of bte_top" \
+  env RTL_DIR="$SCRATCH/steer_valid_renamed" OUT="$SCRATCH/xprop_renamed" scripts/xprop.sh
+
+expect_failure rtl_missing "no RTL directory" \
+  env RTL_DIR="$SCRATCH/no_such_rtl" OUT="$SCRATCH/xprop_missing" scripts/xprop.sh
+
+# Cell shares
+if [[ -n ${STAGE_INPUT:-} ]]; then
+  CASES_DIR=$SCRATCH openroad -no_init -exit -threads "$THREADS" tests/cases/checks/damage_cells.tcl \
+    > "$SCRATCH/damage_cells.log" 2>&1 || { echo "damage_cells.tcl failed ($SCRATCH/damage_cells.log)"; exit 1; }
+  for case in "slvt_heavy:SLVT is" "hold_heavy:hold buffers take" "unplaced:no placed standard cells" \
+              "db_missing:no database to check"; do
+    name=${case%%:*}
+    expect_failure "$name" "${case#*:}" \
+      env STAGE_INPUT="$SCRATCH/$name.odb" openroad -no_init -exit -threads "$THREADS" scripts/check_cells.tcl
+  done
+else
+  echo "STAGE_INPUT not set: cell cases skipped"
+  wrong=$((wrong + 1))
+fi
+
+if [[ $wrong -ne 0 ]]; then
+  echo "CHECK CASES FAIL: $wrong cases did not fail as they should"
+  exit 1
+fi
+echo "CHECK CASES PASS: every bad input was refused"
