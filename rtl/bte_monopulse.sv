@@ -115,16 +115,17 @@ module bte_monopulse (
   end
 
   always_comb begin
-    if (valid_stage[1]) begin
-      operand = az_held;
-      factor = sigma_held;
-    end else if (valid_stage[2]) begin
-      operand = el_held;
-      factor = sigma_held;
-    end else begin
-      operand[0] = sigma_i[19:4];
-      operand[1] = sigma_q[19:4];
-      factor = operand;
+    for (int k = 0; k < 2; k++) begin
+      if (valid_stage[1]) begin
+        operand[k] = az_held[k];
+        factor[k] = sigma_held[k];
+      end else if (valid_stage[2]) begin
+        operand[k] = el_held[k];
+        factor[k] = sigma_held[k];
+      end else begin
+        operand[k] = k == 0 ? sigma_i[19:4] : sigma_q[19:4];
+        factor[k] = operand[k];
+      end
     end
   end
 
