@@ -27,7 +27,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 
-.PHONY: synth cells floorplan place ci-flow check-flow check-floorplan clean-flow
+.PHONY: synth cells floorplan place clock route gds check-cells check-cases xprop ci-flow check-flow check-floorplan clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -53,16 +53,47 @@ $(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),floorplan))
 $(eval $(call stage,2_2_grid,$(STAGES)/2_1_floorplan.odb,grid))
 $(eval $(call stage,2_3_scan,$(STAGES)/2_2_grid.odb,scan))
 $(eval $(call stage,3_1_global_place,$(STAGES)/2_3_scan.odb,global_place))
-$(eval $(call stage,3_2_repair_design,$(STAGES)/3_1_global_place.odb,repair_design))
-$(eval $(call stage,3_3_detail_place,$(STAGES)/3_2_repair_design.odb,detail_place))
-$(eval $(call stage,3_4_placed,$(STAGES)/3_3_detail_place.odb,repair_timing))
+$(eval $(call stage,3_2_scan_chains,$(STAGES)/3_1_global_place.odb,scan_chains))
+$(eval $(call stage,3_3_repair_design,$(STAGES)/3_2_scan_chains.odb,repair_design))
+$(eval $(call stage,3_4_detail_place,$(STAGES)/3_3_repair_design.odb,detail_place))
+$(eval $(call stage,3_5_placed,$(STAGES)/3_4_detail_place.odb,repair_timing))
+$(eval $(call stage,4_1_clock_tree,$(STAGES)/3_4_detail_place.odb,clock_tree))
+$(eval $(call stage,4_2_clock_repair,$(STAGES)/4_1_clock_tree.odb,clock_repair))
+$(eval $(call stage,5_1_global_route,$(STAGES)/4_2_clock_repair.odb,global_route))
+$(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route))
+$(eval $(call stage,6_1_final,$(STAGES)/5_2_detail_route.odb,final))
 
 floorplan: $(STAGES)/2_3_scan.odb
 
-place: $(STAGES)/3_4_placed.odb
+place: $(STAGES)/3_5_placed.odb
+
+clock: $(STAGES)/4_2_clock_repair.odb
+
+route: $(STAGES)/5_2_detail_route.odb
+
+# GDS, streamed by KLayout from the final DEF and the kit's cell layouts
+# The fake SRAMs have no layout in the kit, so their cells stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VT_TAGS := $(subst VT,,$(ASAP7_USE_VT))
+CELL_LEFS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+PYTHON_EXE ?= python3
+
+$(STAGES)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(abspath $(STAGES))
+
+$(STAGES)/6_1_final.gds: $(STAGES)/6_1_final.odb $(STAGES)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bte_top -rd in_def=$(STAGES)/6_1_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(STAGES)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGES)/logs/6_2_gds.log
+
+gds: $(STAGES)/6_1_final.gds
 
 # Flow checks that CI runs on the legally placed design
-CHECKED = $(STAGES)/3_3_detail_place.odb
+CHECKED = $(STAGES)/3_4_detail_place.odb
 
 check-flow: $(CHECKED)
 	MODE=func STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_func.log scripts/check_constraints.tcl
@@ -72,6 +103,19 @@ check-flow: $(CHECKED)
 check-floorplan: $(CHECKED) $(STAGES)/2_3_scan.odb
 	STAGE_INPUT=$< START_INPUT=$(STAGES)/2_3_scan.odb $(OPENROAD) -log $(STAGES)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
+# Own checks of the placed or routed design, and their bad inputs
+DB ?= $(CHECKED)
+
+check-cells: $(DB)
+	STAGE_INPUT=$(DB) timeout 600 $(OPENROAD) -log $(STAGES)/logs/check_cells.log scripts/check_cells.tcl
+
+check-cases: $(CHECKED)
+	STAGE_INPUT=$(CHECKED) SCRATCH=$(BUILD)/check_cases tests/cases/checks/run.sh
+
+# Four-state simulation of the RTL after reset
+xprop:
+	OUT=$(BUILD)/xprop scripts/xprop.sh
+
 ci-flow: check-flow check-floorplan
 
 clean-flow:
@@ -80,7 +124,7 @@ clean-flow:
 # Function: lock, design, bench and mutants by signoff, and the model's own tests
 SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
 
-.PHONY: bench mutants test cases early ci picture
+.PHONY: bench mutants test cases early ci picture signoff check-cells-final check-floorplan-final
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -105,7 +149,30 @@ ci:
 	$(MAKE) test
 	$(MAKE) ci-flow early GPL_TIMING_DRIVEN=0
 
+# IR-drop feed points under the bump pads, from the final DEF
+signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(STAGES)/6_1_final.def $@
+
+# Sign-off of the routed design, then the project's own checks of it. Every
+# step runs, and the target fails if any of them failed.
+FINAL = $(STAGES)/6_1_final.odb
+OWN_CHECKS = xprop check-cells-final check-floorplan-final
+
+check-cells-final: $(FINAL)
+	$(MAKE) check-cells DB=$(FINAL)
+
+check-floorplan-final: $(FINAL) $(STAGES)/2_3_scan.odb
+	STAGE_INPUT=$(FINAL) START_INPUT=$(STAGES)/2_3_scan.odb $(OPENROAD) -log $(STAGES)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
+
+signoff: $(STAGES)/6_1_final.gds signoff/bte.sources.toml
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/bte.toml -j $(THREADS) --out $(BUILD)/signoff/bte || status=1; \
+	exit $$status
+
 # Layout picture for the README, generated from the placed database
-picture: $(STAGES)/3_3_detail_place.odb
+picture: $(STAGES)/3_4_detail_place.odb
 	STAGE_INPUT=$< PICTURE=$(BUILD)/placed.ppm $(OPENROAD) scripts/layout_picture.tcl
 	convert $(BUILD)/placed.ppm doc/placed.png

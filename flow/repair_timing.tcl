@@ -16,7 +16,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $stages/reports/3_4_setup.rpt
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $stages/reports/3_5_setup.rpt
 
 # New buffers join the supply nets
 global_connect

@@ -11,8 +11,11 @@ source $platform/liberty_suppressions.tcl
 # The SRAMs have a typical view only, so the same file serves both corners.
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
+  # Some groups ship a second, later FF file with other arcs. The first
+  # release of each group is the one the platform's own lists name.
   foreach flavour $flavours {
-    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*]] {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_2*]] 0]
       read_liberty -corner $corner $library
     }
   }

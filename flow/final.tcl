@@ -1,0 +1,21 @@
+# Fill, final database, DEF and netlist
+source flow/setup.tcl
+
+# Fillers only: decap cells placed after routing can break spacing to the
+# signal wires beside them.
+set filler_flavour [string map {VT ""} [lindex $flavours 0]]
+filler_placement [list FILLER_ASAP7_75t_$filler_flavour FILLERxp5_ASAP7_75t_$filler_flavour]
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [file rootname $::env(STAGE_OUTPUT)].v

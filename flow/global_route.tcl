@@ -1,0 +1,30 @@
+# Global routing, then repair on global-route parasitics
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+
+global_route -congestion_iterations 50 -congestion_report_file $stages/reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair moves and adds cells, so the changed nets are routed again
+# incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $stages/reports/5_1_setup.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $stages/reports/5_1_hold.rpt
+
+write_db $::env(STAGE_OUTPUT)
