@@ -145,9 +145,9 @@ early: $(CHECKED)
 # The test command of CI. Global placement goes without its timing-driven
 # mode here, since CI judges constraints, legality and supplies, not slack.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) test
-	$(MAKE) ci-flow early GPL_TIMING_DRIVEN=0
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) test xprop
+	$(MAKE) ci-flow early check-cases GPL_TIMING_DRIVEN=0
 
 # IR-drop feed points under the bump pads, from the final DEF
 signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py

@@ -64,11 +64,22 @@ set_output_delay {*}$hclk_outside -max 1800 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # Test port
-set scan_inputs [get_ports {scan_enable scan_in*}]
-set_input_delay {*}$core_outside -max 400 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Each chain stays in one domain: chains 0 to 13 in core_clk, chain 14 in
+# hclk and chain 15 in steer_clk, so each chain's ports take its own clock.
+set core_scan_inputs [get_ports {scan_enable scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$hclk_outside -max 1600 [get_ports {scan_in[14]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$hclk_outside -max 1600 [get_ports {scan_out[14]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$steer_outside -max 1280 [get_ports {scan_in[15]}]
+set_input_delay {*}$steer_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$steer_outside -max 1280 [get_ports {scan_out[15]}]
+set_output_delay {*}$steer_outside -min 0 [get_ports {scan_out[15]}]
 
 # Crossing registers
 # A register that launches a crossing has _cross in its name (flags, Gray
