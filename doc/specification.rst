@@ -630,6 +630,49 @@ NCO, each enabled while its unit has work or its region reset is asserted,
 so that synchronous resets take effect. A gated unit must still see every
 event addressed to it: the enable is asserted at least one cycle before it.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flop without an asynchronous clear is an SDFH scan flop and lies on
+exactly one of 16 chains, where chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. A chain stays within one functional clock domain, so it needs
+no lockup latch. The chains are shared out in proportion to the flops of each
+domain, with at least one per domain, and lengths within a domain differ by
+one flop at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops per chain
+   * - 0 to 13
+     - ``core_clk``
+     - 978 or 979
+   * - 14
+     - ``hclk``
+     - 89
+   * - 15
+     - ``steer_clk``
+     - 56
+
+In ``shift``, ``scan_clk`` drives every tree and ``scan_enable`` opens every
+clock gate, so all 16 chains shift together. The chains are stitched after
+global placement. Each domain is cut into bands of equal flop count along its
+long side (the ``core_clk`` bands run east to west and are numbered from the
+north edge down), and each band is walked out and back so that its chain
+starts and ends at the end nearest the scan pins.
+
+The SDFH has only the inverting output, and the SI pin of each flop takes QN
+of the flop before it, so every link inverts. A bit shifted in at
+``scan_in[i]`` therefore leaves at ``scan_out[i]`` after as many ``scan_clk``
+edges as the chain has flops, inverted when that number is odd.
+
+The four flops of the two ``bte_reset_sync`` instances have an asynchronous
+clear, which no ASAP7 scan flop has, so they stay off the chains. No chain
+ends on the first stage of a ``bte_sync`` or ``bte_reset_sync``, because the
+``scan_out`` path would then start at a register that can go metastable.
+
 
 Floorplan and clocking
 ----------------------
@@ -701,6 +744,10 @@ Power
 The grid is a mesh on M8 and M9 over the whole strip, M5 straps over every
 macro, and the standard-cell rails. The chip's power bumps are assumed on a
 50 µm pitch with 16 µm square pads, and the IR-drop feed points lie on the M9
-straps under each pad. The block draws about 35 mW (1.5 W/mm²), of which
+straps under each pad. Each rail's bumps form a 50 µm square grid, and the VSS
+grid is offset from the VDD grid by half a pitch in both directions, with the
+block's horizontal centre line midway between a VDD row and a VSS row. Along
+every M9 strap that passes under a pad of its own net, a feed point is taken
+every 4 µm (``scripts/bump_sources.py`` writes them from the final DEF). The block draws about 35 mW (1.5 W/mm²), of which
 1.5 mW per SRAM is an estimate from the macros' typical-only views. The
 static drop limit is 2.5% per rail.
