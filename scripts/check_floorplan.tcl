@@ -173,8 +173,7 @@ if {$misplaced > 5} {
 
 # Scan
 # Every flop that can scan is an SDFH, and its SE and every clock gate's
-# test enable reach scan_enable, through repair buffers at most. Chains may
-# still be unstitched, which is reported and not failed.
+# test enable reach scan_enable, through repair buffers at most.
 set from_scan_enable {}
 proc from_scan_enable {net} {
   global from_scan_enable
@@ -199,16 +198,12 @@ proc from_scan_enable {net} {
   return [dict get $from_scan_enable $name]
 }
 set scan_flops 0
-set open_inputs 0
 set kept 0
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SI] getNet] eq "NULL"} {
-      incr open_inputs
-    }
   } elseif {[string match DFFHQN* $master]} {
     fault "flop [$inst getName] ($master) was not swapped for a scan flop"
     continue
@@ -228,9 +223,140 @@ if {!$scan_flops} {
   fault "the design has no scan flops"
 }
 puts "Scan: $scan_flops scan flops, $kept flops with an asynchronous clear kept out, $gates clock gates"
-if {$open_inputs} {
-  puts "Scan: chains not stitched, $open_inputs scan inputs open"
+
+# Scan chains
+# Chain i is traced back from scan_out[i] to scan_in[i], QN to SI, through
+# buffers and inverters. Each chain lies in one clock domain, the chains
+# hold every SDFH once, none ends on a synchroniser's first stage, and the
+# lengths within a domain differ by one flop at most. The domain is the
+# functional clock found up from CLK through buffers, clock gates and the
+# functional side of each bte_clock_mux.
+set chain_count 16
+proc driving_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
+set clock_sources {}
+proc clock_source {net} {
+  global clock_sources
+  if {$net eq "NULL"} {
+    return "no clock"
+  }
+  set name [$net getName]
+  if {[dict exists $clock_sources $name]} {
+    return [dict get $clock_sources $name]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  if {$source eq ""} {
+    set iterm [driving_iterm $net]
+    set master [expr {$iterm eq "NULL" ? "" : [[[$iterm getInst] getMaster] getName]}]
+    if {[string match ICG* $master]} {
+      set source [clock_source [[[$iterm getInst] findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set source [clock_source [[[$iterm getInst] findITerm A] getNet]]
+    } elseif {[string match AO22* $master] && [clock_source [[[$iterm getInst] findITerm B1] getNet]] eq "scan_clk"} {
+      set source [clock_source [[[$iterm getInst] findITerm A1] getNet]]
+    } else {
+      set source "no clock ($name from [expr {$master eq "" ? "no driver" : $master}])"
+    }
+  }
+  dict set clock_sources $name $source
+  return $source
+}
+
+set on_chain {}
+set domain_lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm scan_out\[$index\]]
+  if {$port eq "NULL"} {
+    fault "there is no port scan_out\[$index\]"
+    continue
+  }
+  set net [$port getNet]
+  set flops {}
+  set inverters 0
+  set problem ""
+  while {$problem eq ""} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {"scan_in\[$index\]" in $ports} break
+    set iterm [driving_iterm $net]
+    if {$iterm eq "NULL"} {
+      set problem "[$net getName] has no driver"
+      break
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
+      if {[dict exists $on_chain [$inst getName]]} {
+        set problem "[$inst getName] is met twice"
+        break
+      }
+      dict set on_chain [$inst getName] $index
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      incr inverters
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set problem "[$net getName] is driven by [$inst getName] ($master)"
+    }
+    if {$net eq "NULL"} {
+      set problem "[$inst getName] has an open input on the chain"
+    }
+  }
+  if {$problem ne ""} {
+    fault "chain $index does not reach scan_in\[$index\] from scan_out\[$index\]: $problem"
+    continue
+  }
+  if {![llength $flops]} {
+    fault "chain $index holds no flops"
+    continue
+  }
+  set domains [lsort -unique [lmap inst $flops {clock_source [[$inst findITerm CLK] getNet]}]]
+  if {[llength $domains] != 1} {
+    fault "chain $index runs through [llength $domains] clock domains: [join $domains {, }]"
+  } elseif {$domains ni {core_clk hclk steer_clk}} {
+    fault "chain $index is clocked from $domains"
+  }
+  set last [lindex $flops 0]
+  if {[regexp {(^|\.)stage_first(\\?\[\d+\\?\])?\$} [$last getName]]} {
+    fault "chain $index ends on the synchroniser first stage [$last getName]"
+  }
+  dict lappend domain_lengths [lindex $domains 0] [llength $flops]
+  puts [format "Scan chain %2d: %-9s %5d flops, %5d inversions, %s to %s" $index [join $domains /] \
+    [llength $flops] [expr {[llength $flops] + $inverters}] [[lindex $flops end] getName] [$last getName]]
+}
+
+set off_chain 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr off_chain
+    if {$off_chain <= 5} {
+      fault "scan flop [$inst getName] is on no chain"
+    }
+  }
+}
+if {$off_chain > 5} {
+  fault "and [expr {$off_chain - 5}] more scan flops on no chain"
+}
+dict for {domain lengths} $domain_lengths {
+  set lengths [lsort -integer $lengths]
+  if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+    fault "$domain chains are from [lindex $lengths 0] to [lindex $lengths end] flops long"
+  }
+}
+puts "Scan chains: [dict size $on_chain] of $scan_flops scan flops in [tcl::mathop::+ {*}[lmap lengths [dict values $domain_lengths] {llength $lengths}]] chains"
 
 # Threshold flavours
 # SLVT stays within 35% of the cells.
