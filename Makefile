@@ -27,11 +27,28 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 
-.PHONY: synth cells floorplan place clock route gds check-cells check-cases xprop ci-flow check-flow check-floorplan clean-flow
+.PHONY: synth cells floorplan place clock route gds check-cells check-cases xprop scan-sim scan-sim-final scan-cases ci-flow check-flow check-floorplan clean-flow
+
+# Each step is redone when the content of its inputs changes, not their
+# dates: its digest file is rewritten only when the digest differs, and a
+# stage's digest takes in the digest of the stage before it.
+.PHONY: FORCE digests
+define digest
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+DIGESTS += $(1)
+endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) flow/config.mk flow/synth.sdc
+SYNTH_INPUTS = $(RTL) $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES))) $(DESIGN_JSON) flow/config.mk flow/synth.sdc
+$(eval $(call digest,$(STAGES)/1_synth.digest,$(SYNTH_INPUTS)))
+
+# The flow's own make decides by dates, so its results go first.
+$(SYNTH_NETLIST): $(STAGES)/1_synth.digest
+	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) $(abspath $@)
 
 # Cells by unit, from a hierarchical run beside the flat one
@@ -43,25 +60,31 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 	cat $@
 
 # Implementation stages, each restartable from the database before it
+# Arguments: stage, input file, script, digest of the input's own step
 define stage
-$(STAGES)/$(1).odb: $(2) flow/$(3).tcl flow/setup.tcl $(SDC)
+$(eval $(call digest,$(STAGES)/$(1).digest,flow/$(3).tcl flow/setup.tcl $(SDC) $(4)))
+$(STAGES)/$(1).odb: $(STAGES)/$(1).digest | $(2)
 	mkdir -p $(STAGES)/logs $(STAGES)/reports
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
 		$(OPENROAD) -log $(STAGES)/logs/$(1).log flow/$(3).tcl
 endef
-$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),floorplan))
-$(eval $(call stage,2_2_grid,$(STAGES)/2_1_floorplan.odb,grid))
-$(eval $(call stage,2_3_scan,$(STAGES)/2_2_grid.odb,scan))
-$(eval $(call stage,3_1_global_place,$(STAGES)/2_3_scan.odb,global_place))
-$(eval $(call stage,3_2_scan_chains,$(STAGES)/3_1_global_place.odb,scan_chains))
-$(eval $(call stage,3_3_repair_design,$(STAGES)/3_2_scan_chains.odb,repair_design))
-$(eval $(call stage,3_4_detail_place,$(STAGES)/3_3_repair_design.odb,detail_place))
-$(eval $(call stage,3_5_placed,$(STAGES)/3_4_detail_place.odb,repair_timing))
-$(eval $(call stage,4_1_clock_tree,$(STAGES)/3_4_detail_place.odb,clock_tree))
-$(eval $(call stage,4_2_clock_repair,$(STAGES)/4_1_clock_tree.odb,clock_repair))
-$(eval $(call stage,5_1_global_route,$(STAGES)/4_2_clock_repair.odb,global_route))
-$(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route))
-$(eval $(call stage,6_1_final,$(STAGES)/5_2_detail_route.odb,final))
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),floorplan,$(STAGES)/1_synth.digest))
+$(eval $(call stage,2_2_grid,$(STAGES)/2_1_floorplan.odb,grid,$(STAGES)/2_1_floorplan.digest))
+$(eval $(call stage,2_3_scan,$(STAGES)/2_2_grid.odb,scan,$(STAGES)/2_2_grid.digest))
+$(eval $(call stage,3_1_global_place,$(STAGES)/2_3_scan.odb,global_place,$(STAGES)/2_3_scan.digest))
+$(eval $(call stage,3_2_scan_chains,$(STAGES)/3_1_global_place.odb,scan_chains,$(STAGES)/3_1_global_place.digest))
+$(eval $(call stage,3_3_repair_design,$(STAGES)/3_2_scan_chains.odb,repair_design,$(STAGES)/3_2_scan_chains.digest))
+$(eval $(call stage,3_4_detail_place,$(STAGES)/3_3_repair_design.odb,detail_place,$(STAGES)/3_3_repair_design.digest))
+$(eval $(call stage,3_5_placed,$(STAGES)/3_4_detail_place.odb,repair_timing,$(STAGES)/3_4_detail_place.digest))
+$(eval $(call stage,4_1_clock_tree,$(STAGES)/3_4_detail_place.odb,clock_tree,$(STAGES)/3_4_detail_place.digest))
+$(eval $(call stage,4_2_clock_repair,$(STAGES)/4_1_clock_tree.odb,clock_repair,$(STAGES)/4_1_clock_tree.digest))
+$(eval $(call stage,5_1_global_route,$(STAGES)/4_2_clock_repair.odb,global_route,$(STAGES)/4_2_clock_repair.digest))
+$(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route,$(STAGES)/5_1_global_route.digest))
+$(eval $(call stage,6_1_final,$(STAGES)/5_2_detail_route.odb,final,$(STAGES)/5_2_detail_route.digest))
+
+# Digests of what is built now, so that a build made before them is taken
+# as current: run once, then touch the databases in stage order.
+digests: $(DIGESTS)
 
 floorplan: $(STAGES)/2_3_scan.odb
 
@@ -94,6 +117,7 @@ gds: $(STAGES)/6_1_final.gds
 
 # Flow checks that CI runs on the legally placed design
 CHECKED = $(STAGES)/3_4_detail_place.odb
+FINAL = $(STAGES)/6_1_final.odb
 
 check-flow: $(CHECKED)
 	MODE=func STAGE_INPUT=$< $(OPENROAD) -log $(STAGES)/logs/check_func.log scripts/check_constraints.tcl
@@ -111,6 +135,31 @@ check-cells: $(DB)
 
 check-cases: $(CHECKED)
 	STAGE_INPUT=$(CHECKED) SCRATCH=$(BUILD)/check_cases tests/cases/checks/run.sh
+
+# Scan shift simulation: a pattern flushed through every chain
+NETLIST ?= $(CHECKED)
+
+scan-sim: $(NETLIST)
+	python3 scripts/scan_shift_sim.py $(NETLIST) --work $(BUILD)/scan_sim --threads $(THREADS)
+
+scan-sim-final: $(FINAL)
+	$(MAKE) scan-sim NETLIST=$(FINAL)
+
+# The chain check and the shift simulation on damaged copies, each of which
+# must fail
+scan-cases: $(CHECKED) $(STAGES)/2_3_scan.odb
+	STAGE_INPUT=$(CHECKED) $(OPENROAD) tests/cases/flow_checks/scan_damage.tcl
+	for case in chain_domain chain_synchroniser chain_lengths chain_open; do \
+		if STAGE_INPUT=$(STAGES)/cases/$$case.odb START_INPUT=$(STAGES)/2_3_scan.odb $(OPENROAD) \
+			-log $(STAGES)/logs/scan_case_$$case.log scripts/check_floorplan.tcl; then \
+			echo "scan case $$case passed the floorplan check, but must fail"; exit 1; fi; \
+	done
+	for how in enable open; do \
+		python3 tests/cases/scan/break_chain.py $(CHECKED) $(BUILD)/scan_sim_$$how.v --chain 5 --how $$how; \
+		if python3 scripts/scan_shift_sim.py $(BUILD)/scan_sim_$$how.v --work $(BUILD)/scan_sim_$$how \
+			--threads $(THREADS); then echo "broken chain ($$how) passed the shift simulation, but must fail"; exit 1; fi; \
+	done
+	@echo "scan cases: every damaged copy fails as it should"
 
 # Four-state simulation of the RTL after reset
 xprop:
@@ -147,7 +196,7 @@ early: $(CHECKED)
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) test xprop
-	$(MAKE) ci-flow early check-cases GPL_TIMING_DRIVEN=0
+	$(MAKE) ci-flow early check-cases scan-sim GPL_TIMING_DRIVEN=0
 
 # IR-drop feed points under the bump pads, from the final DEF
 signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py
@@ -155,8 +204,7 @@ signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py
 
 # Sign-off of the routed design, then the project's own checks of it. Every
 # step runs, and the target fails if any of them failed.
-FINAL = $(STAGES)/6_1_final.odb
-OWN_CHECKS = xprop check-cells-final check-floorplan-final
+OWN_CHECKS = xprop check-cells-final check-floorplan-final scan-sim-final
 
 check-cells-final: $(FINAL)
 	$(MAKE) check-cells DB=$(FINAL)

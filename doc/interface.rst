@@ -166,9 +166,14 @@ from the mean clock arrival at the port registers.
      - 16
      - ``scan_clk``
      - north
-     - 40% of ``scan_clk``; low until the chains are stitched
+     - 40% of ``scan_clk``
 
 Port drivers are taken as BUFx2_ASAP7_75t_R and loads as 5 fF.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 13 hold
+the ``core_clk`` flops, chain 14 the ``hclk`` flops and chain 15 the
+``steer_clk`` flops, so in functional mode each chain's two ports are timed
+on that clock, at 40% of its period.
 
 Beam port
 ~~~~~~~~~
