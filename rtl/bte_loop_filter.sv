@@ -44,7 +44,9 @@ module bte_loop_filter (
   logic signed [18:0] correction_open [AXES];
   logic signed [18:0] correction_high [AXES];
   logic signed [18:0] correction_low [AXES];
-  logic signed [18:0] correction [AXES];
+  logic [15:0]        word_open [AXES];
+  logic [15:0]        word_high [AXES];
+  logic [15:0]        word_low [AXES];
   logic [15:0]        correction_word [AXES];
 
   function automatic logic [15:0] saturate(input logic signed [18:0] value);
@@ -83,6 +85,9 @@ module bte_loop_filter (
   // Stage 2: integrator update and correction
   // The open-loop correction adds the scaled proportional term below the
   // integrator's eight fraction bits, which equals adding it after the shift.
+  // The three candidate words are saturated side by side, and the
+  // integrator's overflow only chooses among them, which keeps the saturation
+  // off the end of the long add.
   always_comb begin
     for (int axis = 0; axis < AXES; axis++) begin
       integrator_sum[axis] = 25'(integrator_old[axis]) + 25'(increment[axis]);
@@ -91,17 +96,19 @@ module bte_loop_filter (
       correction_open[axis] = 19'(combined_sum[axis] >>> 8);
       correction_high[axis] = 19'(proportional_term[axis]) + 19'sd32767;
       correction_low[axis] = 19'(proportional_term[axis]) - 19'sd32768;
+      word_open[axis] = saturate(correction_open[axis]);
+      word_high[axis] = saturate(correction_high[axis]);
+      word_low[axis] = saturate(correction_low[axis]);
       if (integrator_sum[axis] > 25'sd8388607) begin
         integrator_new[axis] = 24'sh7fffff;
-        correction[axis] = correction_high[axis];
+        correction_word[axis] = word_high[axis];
       end else if (integrator_sum[axis] < -25'sd8388608) begin
         integrator_new[axis] = -24'sh800000;
-        correction[axis] = correction_low[axis];
+        correction_word[axis] = word_low[axis];
       end else begin
         integrator_new[axis] = integrator_sum[axis][23:0];
-        correction[axis] = correction_open[axis];
+        correction_word[axis] = word_open[axis];
       end
-      correction_word[axis] = saturate(correction[axis]);
     end
   end
 
