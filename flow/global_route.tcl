@@ -10,14 +10,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair moves and adds cells, so the changed nets are routed again
-# incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
-global_connect
+# incrementally. Repair at this stage only closes small misses: a larger
+# setup miss comes from the clock tree or the logic and goes back there, so
+# the stage then routes as it is rather than spend an hour on it.
+if {[sta::worst_slack_cmd max] > -100e-12} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
+  global_connect
+} else {
+  puts "Global route: setup misses by more than 100 ps, so no repair at this stage"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
