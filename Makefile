@@ -34,7 +34,7 @@ SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 # stage's digest takes in the digest of the stage before it.
 .PHONY: FORCE digests
 define digest
-$(1): FORCE
+$(1): FORCE $(3)
 	@mkdir -p $$(dir $$@)
 	@cat $(2) | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -62,7 +62,7 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 # Implementation stages, each restartable from the database before it
 # Arguments: stage, input file, script, digest of the input's own step
 define stage
-$(eval $(call digest,$(STAGES)/$(1).digest,flow/$(3).tcl flow/setup.tcl $(SDC) $(4)))
+$(eval $(call digest,$(STAGES)/$(1).digest,flow/$(3).tcl flow/setup.tcl $(SDC) $(4),$(4)))
 $(STAGES)/$(1).odb: $(STAGES)/$(1).digest | $(2)
 	mkdir -p $(STAGES)/logs $(STAGES)/reports
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
