@@ -738,6 +738,42 @@ buffers speed up at FF by a factor of about 0.58. Their clock pins are
 therefore planned 50 ps early at FF, which is about 85 ps early at SS. The
 skew plan of the first routed database gives every offset at both corners.
 
+Skew plan
+~~~~~~~~~
+
+The skew plan names the clock pins that we clock away from the mean arrival
+of the ``core_clk`` flops on purpose. Offsets are in ps from that mean, and a
+negative one is early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock pins
+     - SS
+     - FF
+     - reason
+   * - srams
+     - ``clk`` of fakeram7_128x64 and fakeram7_256x32, ``wclk`` and ``rclk``
+       of every fakeregfile_64x64
+     - -85
+     - -50
+     - 50 ps of hold on every macro input
+
+Every other ``core_clk`` flop, the port registers included, stays at the
+mean. At both corners the flops outside the plan must lie within 80 ps of
+each other, each planned pin within 15 ps of its offset, and the insertion
+delay within the 350 ps budget above.
+
+The clock-tree stage applies the plan once the tree is built. It measures
+each planned pin at SS and, where the pin is early, puts SLVT or LVT buffers
+on the pin's own clock net until it is within about 5 ps of its offset, then
+legalises them. A pin that arrives late is only reported, because only a
+different tree can clock it earlier. The clock check measures each corner in
+a session of its own, from the clock port to the rising edge at each clock
+pin, midway between the early and the late arrival so that the derates
+cancel.
+
 Power
 -----
 
