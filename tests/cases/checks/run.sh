@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Bad inputs for scripts/xprop.sh and scripts/check_cells.tcl: each must fail
-# with its own message.
-# Usage: STAGE_INPUT=build/bte/3_5_placed.odb [SCRATCH=build/check_cases] [RTL_DIR=rtl] tests/cases/checks/run.sh
+# Bad inputs for scripts/xprop.sh, scripts/check_cells.tcl and
+# scripts/check_clock.tcl: each must fail with its own message.
+# Usage: STAGE_INPUT=build/bte/3_5_placed.odb [CLOCK_INPUT=build/bte/4_1_clock_tree.odb] [SCRATCH=build/check_cases] [RTL_DIR=rtl] tests/cases/checks/run.sh
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -77,6 +77,50 @@ if [[ -n ${STAGE_INPUT:-} ]]; then
   done
 else
   echo "STAGE_INPUT not set: cell cases skipped"
+  wrong=$((wrong + 1))
+fi
+
+# Clock figures
+# The cases fail on a placed database as well as on a built tree, so the
+# placed one serves when no tree is given.
+CLOCK_INPUT=${CLOCK_INPUT:-${STAGE_INPUT:-}}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+check_clock() {
+  env "$@" FLOW_HOME="$FLOW_HOME" timeout 900 openroad -no_init -exit -threads "$THREADS" scripts/check_clock.tcl
+}
+if [[ -n $CLOCK_INPUT ]]; then
+  CLOCK_INPUT=$CLOCK_INPUT CASES_DIR=$SCRATCH FLOW_HOME=$FLOW_HOME timeout 900 \
+    openroad -no_init -exit -threads "$THREADS" tests/cases/checks/damage_clock.tcl \
+    > "$SCRATCH/damage_clock.log" 2>&1 || { echo "damage_clock.tcl failed ($SCRATCH/damage_clock.log)"; exit 1; }
+  head -c $(($(stat -c %s "$SCRATCH/clock_other.spef") / 2)) "$SCRATCH/clock_other.spef" > "$SCRATCH/clock_truncated.spef"
+  expect_failure clock_db_missing "no database to check" \
+    check_clock STAGE_INPUT="$SCRATCH/no_such.odb" CORNER=slow
+  expect_failure clock_spef_missing "no SPEF at" \
+    check_clock STAGE_INPUT="$CLOCK_INPUT" CORNER=slow SPEF="$SCRATCH/no_such.spef"
+  expect_failure clock_spef_truncated "is not readable" \
+    check_clock STAGE_INPUT="$CLOCK_INPUT" CORNER=slow SPEF="$SCRATCH/clock_truncated.spef"
+  expect_failure clock_spef_other "clock nets have no parasitics" \
+    check_clock STAGE_INPUT="$SCRATCH/sram_late.odb" CORNER=slow SPEF="$SCRATCH/clock_other.spef"
+  expect_failure clock_plan_unmatched "skew plan group srams matches no clock pin" \
+    check_clock STAGE_INPUT="$CLOCK_INPUT" CORNER=slow SKEW_PLAN=tests/cases/checks/plan_unmatched.tcl
+
+  # The undamaged database must meet the measured plan, so that the late
+  # macro is what the next case finds.
+  log=$SCRATCH/clock_plan_measured.log
+  check_clock STAGE_INPUT="$CLOCK_INPUT" CORNER=slow SKEW_PLAN="$SCRATCH/plan_measured.tcl" > "$log" 2>&1
+  if ! grep -q "^measured .*u_ephemeris.u_sram.u_macro/clk" "$log"; then
+    echo "case clock_plan_measured: the check did not reach the plan ($log)"
+    wrong=$((wrong + 1))
+  elif grep -q -F "measured: u_ephemeris.u_sram.u_macro/clk" "$log"; then
+    echo "case clock_plan_measured: the undamaged database misses the measured plan ($log)"
+    wrong=$((wrong + 1))
+  else
+    echo "case clock_plan_measured: the undamaged database meets the measured plan"
+  fi
+  expect_failure clock_sram_late "measured: u_ephemeris.u_sram.u_macro/clk" \
+    check_clock STAGE_INPUT="$SCRATCH/sram_late.odb" CORNER=slow SKEW_PLAN="$SCRATCH/plan_measured.tcl"
+else
+  echo "neither CLOCK_INPUT nor STAGE_INPUT set: clock cases skipped"
   wrong=$((wrong + 1))
 fi
 
