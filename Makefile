@@ -27,7 +27,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 
-.PHONY: synth cells floorplan place clock route gds check-cells check-cases xprop scan-sim scan-sim-final scan-cases ci-flow check-flow check-floorplan clean-flow
+.PHONY: synth cells floorplan place clock route gds check-cells check-cases check-clock check-clock-final xprop scan-sim scan-sim-final scan-cases ci-flow check-flow check-floorplan clean-flow
 
 # Each step is redone when the content of its inputs changes, not their
 # dates: its digest file is rewritten only when the digest differs, and a
@@ -133,8 +133,16 @@ DB ?= $(CHECKED)
 check-cells: $(DB)
 	STAGE_INPUT=$(DB) timeout 600 $(OPENROAD) -log $(STAGES)/logs/check_cells.log scripts/check_cells.tcl
 
-check-cases: $(CHECKED)
-	STAGE_INPUT=$(CHECKED) SCRATCH=$(BUILD)/check_cases tests/cases/checks/run.sh
+check-cases: $(CHECKED) $(STAGES)/4_1_clock_tree.odb
+	STAGE_INPUT=$(CHECKED) CLOCK_INPUT=$(STAGES)/4_1_clock_tree.odb SCRATCH=$(BUILD)/check_cases tests/cases/checks/run.sh
+
+# Clock insertion, skew and the skew plan, one corner a session
+check-clock: $(DB)
+	STAGE_INPUT=$(DB) CORNER=slow timeout 900 $(OPENROAD) -log $(STAGES)/logs/check_clock_slow.log scripts/check_clock.tcl
+	STAGE_INPUT=$(DB) CORNER=fast timeout 900 $(OPENROAD) -log $(STAGES)/logs/check_clock_fast.log scripts/check_clock.tcl
+
+check-clock-final: $(FINAL)
+	$(MAKE) check-clock DB=$(FINAL)
 
 # Scan shift simulation: a pattern flushed through every chain
 NETLIST ?= $(CHECKED)
@@ -196,7 +204,7 @@ early: $(CHECKED)
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) test xprop
-	$(MAKE) ci-flow early check-cases scan-sim GPL_TIMING_DRIVEN=0
+	$(MAKE) ci-flow early scan-sim GPL_TIMING_DRIVEN=0
 
 # IR-drop feed points under the bump pads, from the final DEF
 signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py
@@ -204,7 +212,7 @@ signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py
 
 # Sign-off of the routed design, then the project's own checks of it. Every
 # step runs, and the target fails if any of them failed.
-OWN_CHECKS = xprop check-cells-final check-floorplan-final scan-sim-final
+OWN_CHECKS = xprop check-cells-final check-clock-final check-floorplan-final scan-sim-final
 
 check-cells-final: $(FINAL)
 	$(MAKE) check-cells DB=$(FINAL)

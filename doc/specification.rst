@@ -679,7 +679,7 @@ Floorplan and clocking
 
 The outline is a 5:1 strip between the beamformer (south) and the demodulator
 (north), about 346 by 69 µm at the start. It comes from about 9,400 µm² of
-cells after scan at 52% utilisation, plus the twelve macros with their pin
+cells after scan at 52% utilisation, plus the ten macros (``SLICES`` + 3 at ``LANES`` = 12) with their pin
 channels and halos, and it is fixed from the first synthesis at RTL freeze.
 Utilisation is cell area over the row area outside macros and their halos.
 

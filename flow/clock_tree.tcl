@@ -29,6 +29,10 @@ global_connect
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# Macro clock pins to their planned offsets
+source flow/skew_plan.tcl
+apply_skew_plan
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $stages/reports/4_1_latency.rpt
 report_worst_slack -max -digits 1
