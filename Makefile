@@ -228,7 +228,7 @@ signoff: $(STAGES)/6_1_final.gds signoff/bte.sources.toml
 	signoff run signoff/bte.toml -j $(THREADS) --out $(BUILD)/signoff/bte || status=1; \
 	exit $$status
 
-# Layout picture for the README, generated from the placed database
-picture: $(STAGES)/3_4_detail_place.odb
-	STAGE_INPUT=$< PICTURE=$(BUILD)/placed.ppm $(OPENROAD) scripts/layout_picture.tcl
-	convert $(BUILD)/placed.ppm doc/placed.png
+# Layout picture for the README, generated from the final database
+picture: $(FINAL)
+	STAGE_INPUT=$< PICTURE=$(BUILD)/layout.ppm $(OPENROAD) scripts/layout_picture.tcl
+	convert $(BUILD)/layout.ppm doc/layout.png

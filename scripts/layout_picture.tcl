@@ -1,5 +1,6 @@
-# Picture of a placed database for the README, drawn from the instances
-# themselves: macros grey, flip-flops blue, buffers green, other cells tan.
+# Picture of a placed or routed database for the README, drawn from the
+# instances themselves: macros grey, flip-flops blue, clock-tree cells red,
+# hold buffers purple, other buffers green, other cells tan.
 # Usage: STAGE_INPUT=X.odb PICTURE=out.ppm openroad -exit scripts/layout_picture.tcl
 
 read_db $::env(STAGE_INPUT)
@@ -36,6 +37,10 @@ foreach pass {cells macros} {
       set colour {96 96 96}
     } elseif {[string match *DFF* $name] || [string match SDF* $name]} {
       set colour {48 88 200}
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+      set colour {-36 20 20}
+    } elseif {[string match hold* [$inst getName]]} {
+      set colour {-116 40 -86}
     } elseif {[string match BUF* $name]} {
       set colour {40 160 60}
     } elseif {[string match TAP* $name] || [string match FILL* $name] || [string match DECAP* $name]} {
