@@ -2,9 +2,14 @@
 source flow/setup.tcl
 
 # Fillers only: decap cells placed after routing can break spacing to the
-# signal wires beside them.
-set filler_flavour [string map {VT ""} [lindex $flavours 0]]
-filler_placement [list FILLER_ASAP7_75t_$filler_flavour FILLERxp5_ASAP7_75t_$filler_flavour]
+# signal wires beside them. Each gap takes the filler of its neighbours'
+# threshold implant, so every flavour is offered.
+set fillers {}
+foreach flavour $flavours {
+  set tag [string map {VT ""} $flavour]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
