@@ -204,7 +204,7 @@ early: $(CHECKED)
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) test xprop
-	$(MAKE) ci-flow early scan-sim GPL_TIMING_DRIVEN=0
+	$(MAKE) ci-flow early check-cells scan-sim GPL_TIMING_DRIVEN=0
 
 # IR-drop feed points under the bump pads, from the final DEF
 signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py

@@ -358,26 +358,9 @@ dict for {domain lengths} $domain_lengths {
 }
 puts "Scan chains: [dict size $on_chain] of $scan_flops scan flops in [tcl::mathop::+ {*}[lmap lengths [dict values $domain_lengths] {llength $lengths}]] chains"
 
-# Threshold flavours
-# SLVT stays within 35% of the cells.
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL $master]} {
-    incr slvt
-  }
-}
-set share [expr {100.0 * $slvt / $cells}]
-puts [format "Flavours: %d of %d cells are SLVT (%.1f%%)" $slvt $cells $share]
-if {$share > 35.0} {
-  fault [format "SLVT is %.1f%% of the cells, over 35%%" $share]
-}
-
 # Routing layers
-# Signals stop at M7, and the supply mesh reaches M8 and M9.
+# Signals stop at M7 in the flow's settings, and the supply mesh reaches M8
+# and M9. The routed wires themselves are sign-off's routing check.
 if {[$block getMaxRoutingLayer] > 7} {
   fault "the flow routes signals up to level [$block getMaxRoutingLayer], above M7"
 }
@@ -396,18 +379,6 @@ foreach net {VDD VSS} {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-      fault "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
-}
-
 foreach item $faults {
   puts "Floorplan fault: $item"
 }
