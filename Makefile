@@ -60,9 +60,12 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 	cat $@
 
 # Implementation stages, each restartable from the database before it
+# Scripts that a stage sources besides its own
+STAGE_EXTRA_4_1_clock_tree = flow/clock_trunk.tcl flow/skew_plan.tcl
+
 # Arguments: stage, input file, script, digest of the input's own step
 define stage
-$(eval $(call digest,$(STAGES)/$(1).digest,flow/$(3).tcl flow/setup.tcl $(SDC) $(4),$(4)))
+$(eval $(call digest,$(STAGES)/$(1).digest,flow/$(3).tcl $(STAGE_EXTRA_$(1)) flow/setup.tcl $(SDC) $(4),$(4)))
 $(STAGES)/$(1).odb: $(STAGES)/$(1).digest | $(2)
 	mkdir -p $(STAGES)/logs $(STAGES)/reports
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \

@@ -16,8 +16,7 @@ foreach inst [$block getInsts] {
 }
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none
+source flow/clock_trunk.tcl
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
