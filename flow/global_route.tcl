@@ -13,17 +13,19 @@ report_worst_slack -min -digits 1
 # incrementally. Repair at this stage only closes small misses: a larger
 # setup miss comes from the clock tree or the logic and goes back there, so
 # the stage then routes as it is rather than spend an hour on it.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 if {[sta::worst_slack_cmd max] > -100e-12} {
-  global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 5 -allow_setup_violations
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
-  global_connect
 } else {
-  puts "Global route: setup misses by more than 100 ps, so no repair at this stage"
+  puts "Global route: setup misses by more than 100 ps, so no timing repair at this stage"
 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
+global_connect
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
