@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Slacks are at SS in ``func`` with
-ideal clocks (no tree yet), 5% OCV and 30 ps of setup uncertainty; areas are
-standard-cell areas. A dash means the stage was not reached.
+One row per run that decided something. Slacks are at SS in ``func``, with
+ideal clocks before the clock tree and propagated ones after it, 5% OCV and
+30 ps of setup uncertainty; areas are standard-cell areas. An empty cell
+means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,23 @@ standard-cell areas. A dash means the stage was not reached.
      - not run
      - +0.3% in timing repair
      - this table
+   * - clock-1
+     - 28083ce, then e2140f6
+     - stock clock tree, four trials
+     - -214.7 to -392 after the tree, before repair
+     - -78.8 to -408
+     - -119 to -156
+     - not run
+     - not run
+     - 
+     - `clock-1 <clock-1.rst>`_
+   * - route-1
+     - e2140f6
+     - GDS and the whole sign-off (stock tree)
+     - -331 (sign-off, extracted)
+     - -338
+     - -2.3 (FF -8.9) in ``func``, -365 in ``shift``
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 18,984 placed cells, +2% over synthesis
+     - `route-1 <route-1.rst>`_

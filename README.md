@@ -9,97 +9,142 @@ candidate satellites to request handovers from the demodulator. It is one
 flat ASAP7 block closed at 1.0 GHz on `core_clk` in a 5:1 strip, with an
 AHB-Lite slave on `hclk` and the steering port on `steer_clk`.
 
-![Placed layout: macros grey, flip-flops blue, buffers green, other cells tan](doc/placed.png)
+![Routed layout of run route-1: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` from the detailed
-placement of run place-2 (commit 14675f4).
+The picture is drawn by `scripts/layout_picture.tcl` from the final database
+of run route-1 (RTL of commit e2140f6).
 
 The design is specified in `doc/specification.rst` (behaviour, arithmetic,
-pipeline, clocks and resets, floorplan) and `doc/interface.rst` (ports,
-registers, address map, and the outcome wherever requests meet). The review
-findings and their tests are in `doc/design_review.rst`, the verification plan
-in `doc/verification.rst`, and the runs that decided something in `runs/`.
+pipeline, clocks and resets, scan chains, floorplan and clocking, skew plan,
+power) and `doc/interface.rst` (ports, registers, address map, and the
+outcome wherever requests meet). The review findings and their tests are in
+`doc/design_review.rst`, the verification plan in `doc/verification.rst`, and
+the runs that decided something in `runs/`.
 
 ## Status
 
-This is the trial netlist: the whole RTL at full size, verified against the
-reference model, taken through synthesis, floorplan, power grid, scan flop
-swap and placement. Clock trees, routing, GDS and the full sign-off are not
-run yet, so the design is **not signed off**.
+The whole design has been taken once to GDS (run route-1) and through the
+whole of `signoff run signoff/bte.toml`, in both modes at every corner. The
+verdict is **SIGNOFF FAIL**, so the design is **not signed off**: setup
+misses by 331 ps at SS, the stock clock tree misses its insertion and skew
+limits, IR drop is 5.1%, and the comparison of the final netlist with the RTL
+fails. Every miss is listed in `signoff/pending` with its figure, and
+`runs/route-1.rst` gives the diagnosis. The hand-built `core_clk` trunk that
+answers the clock misses is in the flow since commit cd39b2d and was judged
+after the tree and its repair (run route-2, not routed yet).
 
-Figures come from the runs named, on the RTL of the commit given. Function
-figures are from `signoff run --only lock,design,bench,mutants`; layout
-figures are from `runs/` (before the clock tree, so clocks are ideal).
+A flat block has no hierarchy to time flat: sign-off times the one flat
+layout, with the macros by their Liberty views.
+
+**RTL freeze** is declared at commit ac08760 (the loop filter's side-by-side
+saturation; bench, coverage and mutants pass on it). The outline that 52%
+utilisation gives for the frozen netlist is a die of 436.320 by 89.370 µm
+(38,994 µm²), with the core 1.08 µm inside it (434.160 by 87.210 µm). Later
+RTL changes need a reason from a report, a review or a failing test. Run
+route-1 was synthesised before the freeze, from commit e2140f6; its loop
+filter is the earlier, logically equal form.
+
+Figures come from the runs named. Function figures are from `signoff run`
+(the whole run of route-1 unless said otherwise); layout figures are from
+route-1's sign-off or from the project's own checks on its final database.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| triples per cycle (`FIGURE triples_per_cycle`) | at least 1.0 | 1.0 | bench `workload`, 22dd2ae | met |
-| pointing update interval (`FIGURE update_interval_cycles`) | at most 1,024 cycles | 1,024 | bench `workload`, 22dd2ae | met |
-| pointing latency (`FIGURE pointing_latency_ns`) | at most 40 ns | 36.5 ns (33.4 to 36.5 over the `steer_clk` phase) | bench `workload` and `phases_*`, 22dd2ae | met |
-| bench runs | all pass | 12 of 12 | `signoff ... --only bench`, 22dd2ae | met |
-| mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20) | `signoff ... --only mutants`, 14675f4 | met |
-| cells | about 50,000 placed instances (plan estimate) | 129,768 at synthesis, `LANES` = 12 | synth-2, 14675f4 | **missed** |
-| utilisation at the start | 52% | 52.4% (53.0% after placement) | place-2, 14675f4 | met |
-| placed setup at SS, `func` | WNS of -0.05 ns or better | -0.0282 ns after timing repair (TNS -3.43 ns) | place-3, 28083ce | met (hold not yet meaningful, see runs/) |
-| SLVT share | at most 35% of cells | 24.1% (placed, no clock tree yet) | place-2, 14675f4 | met so far |
-| setup and hold in `func` and `shift` at SS and FF | no negative slack | not run | | open |
-| `core_clk` insertion delay | at most 350 ps | not run (no tree) | | open |
-| skew, skew plan | 80 ps; each group within 15 ps | not run | | open |
-| hold buffers | at most 8% of cell area | not run | | open |
-| routing layers | signals M1 to M7, supply M8 and M9 | set in the flow and held by the floorplan check; not routed | | open |
-| static IR drop | at most 2.5% per rail | not run | | open |
-| constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing | early on place-1, 22dd2ae constraints | met |
+| triples per cycle (`FIGURE triples_per_cycle`) | at least 1.0 | 1.0 | route-1 sign-off, bench `workload` | met |
+| pointing update interval (`FIGURE update_interval_cycles`) | at most 1,024 cycles | 1,024 | route-1 sign-off, bench `workload` | met |
+| pointing latency (`FIGURE pointing_latency_ns`) | at most 40 ns | 36.5 ns (33.4 to 36.5 over the `steer_clk` phase) | route-1 sign-off, bench `workload` and `phases_*` | met |
+| bench, gate simulation, coverage, mutants | pass | all pass: 12 runs, 24 gate runs, 90% lines and branches, 27 of 30 and 19 of 20 mutants | route-1 sign-off | met |
+| equivalence, structure, crossings, LVS, DRC | pass | pass | route-1 sign-off | met |
+| final netlist against the RTL (`rtl`) | pass | 2,476 of 13,630 registers unpaired or differing, 2 macro inputs | route-1 sign-off | **missed** (see open items) |
+| cells | about 50,000 placed instances (plan estimate); at most 150,000 at synthesis (sign-off `size`) | 125,922 at synthesis, 145,712 placed standard cells | route-1 | plan estimate **missed**, sign-off size met |
+| utilisation at the start | 52% | 52% by construction of the outline | route-1 | met |
+| setup at SS, `func` | no negative slack | -331 ps, TNS -338 ns, 2,852 of 28,510 endpoints | route-1 sign-off | **missed** |
+| hold, all modes and corners | no negative slack | `func` -2.3 ps (SS), -8.9 ps (FF); `shift` -365 ps (SS) | route-1 sign-off | **missed** |
+| `core_clk` insertion delay | at most 350 ps | 517 ps at SS, 355 ps at FF (stock tree); 319 and 220 ps with the trunk, placement estimate | route-1 own check; route-2 tree | **missed** on route-1 |
+| flop skew outside the skew plan | at most 80 ps | 145 ps at SS, 124 ps at FF (stock tree); 26 and 20 ps with the trunk | route-1 own check; route-2 tree | **missed** on route-1 |
+| skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | 72 ps early to 22 ps late (stock tree); within 5 ps at SS and up to 17 ps off at FF with the trunk | route-1 own check; route-2 tree | **missed** |
+| hold buffers | at most 8% of cell area | 5.62% (14,642 buffers) | route-1 own check | met |
+| SLVT share | at most 35% of cells | 18.1% | route-1 own check | met |
+| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, mesh on M8 and M9 | route-1 sign-off `routing`, floorplan check | met |
+| slew, load and fanout | Liberty's and the SDC's limits | 72 pins over 320 ps at SS, 14 of them on the clock-mux selects | route-1 sign-off `electrical` | **missed** |
+| static IR drop | at most 2.5% per rail | 5.12% VDD, 4.41% VSS, worst at the segment store of slice 0 | route-1 sign-off `ir` | **missed** |
+| constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, every check run passes | CI | met |
 
 ## Open items
 
-* **Size.** The RTL is about 2.6 times the planned 50,000 instances even at
-  the smallest `LANES` (runs/synth-1.rst). The derotators are half of it. The
-  savings open before RTL freeze are to share one complex multiplier between
-  the two lanes of a slice, to form each complex product from three real
-  products, and to narrow the pipeline registers of the monopulse, ephemeris
-  and ranker units. The outline (438.9 by 89.6 µm) follows the netlist until
-  RTL freeze.
-* **Placed timing.** Run place-3 (`make place GPL_TIMING_DRIVEN=0`, 48 minutes) met the placed target at -28.2 ps after timing repair, TNS -3.43 ns, with the loop filter's word register worst. Before repair it was -0.238 ns (place-2: -0.268 ns), with the worst paths in
-  the loop filter, the monopulse scaling and the steering port's lost-word
-  sum (runs/place-1.rst). They need RTL restructuring within the fixed pipeline
-  edges. Timing repair at both corners then left 60 failing endpoints and
-  3.1 ns of endpoint TNS after 50 minutes, but stopped on a report before
-  writing its database, so its `core_clk` WNS was not read. The AHB reset crossing (-1.09 ns) is fixed in the RTL and the
-  crossing bound no longer covers scan-enable pins, but neither change has
-  been placed yet. Listed in `signoff/pending`.
-* **Mutant survivors** (LANES = 12 draw): a reset value of a segment store's
-  read-valid flag, the core clock-mux select, the ephemeris macro's enable and
-  the ephemeris request buffer's probe bit. The first three change no output
-  in functional mode (the clock-mux select shows only in `shift`, which needs
-  `scan_mode` under `[[inserted]]`). The fourth is observable in principle,
-  when a `CONTROL` write lands within the wait of a queued ephemeris request,
-  and has no test yet because the model cannot place an AHB write that
-  precisely.
+* **Clock tree.** Route-1 used the stock tree, whose latency balancing and
+  zig-zag register tree give 517 ps of insertion and 145 ps of skew
+  (runs/clock-1.rst). The hand trunk (`flow/clock_trunk.tcl`: a balanced
+  SLVT tree to 16 taps, clock gates cloned to the taps, macro clocks on a
+  spine of their own) meets insertion and skew at both corners on the
+  placement of route-2, but has not been routed. Its trunk level is about
+  25 ps over its budget because its wires are estimated as M5. The skew plan
+  misses by up to 17 ps at FF because its buffers are chosen at SS only.
+* **Setup.** With the stock tree, 150 ps of skew between the free and the
+  gated flops of a slice sits on the derotator paths, whose logic takes about
+  1.14 ns before repair. The loop filter and the monopulse scaling are the
+  other long paths. The route-1 sign-off's worst is the `demod_timestamp`
+  input into the beam unit (-331 ps), whose registers are placed in the
+  configuration region, far from the demodulator pins.
+* **Hold in `shift`.** The `hclk` and `steer_clk` trees are 300 to 400 ps
+  shorter than `core_clk`'s, and in `shift` all three carry `scan_clk`, so
+  capture paths between the domains (the AHB reset crossing) and the AHB
+  outputs miss hold by up to 365 ps. The flow repairs hold in `func` only.
+  The reset synchronisers' removal also fails in `shift` (-130 ps): the
+  specification holds their clear off in `shift`, and the RTL does not yet.
+* **IR drop.** The drop concentrates at the macros, whose grid is M5 straps
+  only. M6 and M7 straps over the macros are the next change to the grid.
+* **Slew.** The clock-mux selects were left unbuffered because `scan_mode`
+  is a constant under the functional constraints. The repair after the tree
+  and at global route now frees it and keeps a margin (commit a4e89c7, after
+  route-1).
+* **Final netlist against the RTL.** Yosys names the flops of unpacked arrays
+  differently from the RTL's indices (for example the ranker's 8 by 8 `match`
+  comes out as `match[0][0..31]` and `match[1][0..31]`), so sign-off pairs
+  registers of multi-dimensional arrays under the wrong names and reports
+  2,476 unpaired or differing registers. Equivalence of the final netlist
+  with the synthesised one and gate simulation of every bench run both pass.
+  Route-1 also predates the loop filter change of the frozen RTL.
+* **Size.** 125,922 cells at synthesis against the planned 50,000 placed
+  instances. The derotators are half of it: four real 16 by 12 products per
+  lane and segment at one segment a cycle. Sign-off's size limit (1.5 times
+  the locked 100,000) is met.
+* **Mutant survivors** (`LANES` = 12 draw): a reset value of a segment
+  store's read-valid flag, the core clock-mux select, the ephemeris macro's
+  enable and the ephemeris request buffer's probe bit. The first three change
+  no output in functional mode. The fourth is observable in principle, when a
+  `CONTROL` write lands within the wait of a queued ephemeris request, and has
+  no test yet because the model cannot place an AHB write that precisely.
 * **No wrong-size AHB test.** The case format has no `hsize` field, so the
   ERROR on a transfer that is not 32 bits wide is decoded in the RTL but not
   exercised by the bench.
-* **Not built yet:** scan chain stitching (`scan_out` is low), clock trees and
-  the skew plan, routing, GDS, the IR-drop feed model as `power.sources`, the
-  full sign-off run, coverage, the four-state simulation, the scan shift
-  simulation and the hand-off views.
-* **CI time.** `make ci` takes about 40 minutes on this machine (synthesis
-  alone about 11), against an aim of 20. Make redoes a stage when its inputs'
-  dates change, not their contents, so a fresh checkout rebuilds everything.
+* **Four-state simulation.** Icarus resolves an unknown condition to a known
+  branch, so a missing reset behind a condition can go unseen (removing
+  `steer_valid`'s reset is not caught). A pass there does not cover
+  gate-level power-up.
+* **Not built yet:** the hand-off views (LEF, Liberty, SPEF and SDC of the
+  block) and their `make` target.
+* **CI time.** `make ci` took 33 minutes in its last run, against an aim of
+  20, most of it synthesis and the flow through detailed placement.
 
 ## Building and testing
 
 Tools the project needs, all as installed on the `chip` machine: `signoff`
-(the project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME` with
-Yosys and OpenROAD, Verilator, Python 3 with pytest, and ImageMagick's
-`convert` for the layout picture.
+(the project's sign-off command; only its SIGNOFF PASS signs the design off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with Yosys and OpenROAD, KLayout,
+Verilator, Icarus Verilog, Python 3 with pytest, and ImageMagick's `convert`
+for the layout picture.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model tests, synthesis, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model tests, the four-state simulation, synthesis, the flow through detailed placement with its constraint, macro and supply checks, the floorplan and scan check, the cell check, the scan shift simulation, and `signoff run --early` on the placed database |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks on the final database (four-state simulation, cells, clock at both corners, floorplan and scan, scan shift), then the whole `signoff run signoff/bte.toml` |
 | `make bench` | `signoff run signoff/bte.toml --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place` | the implementation stages, each writing a database under `build/bte/` |
+| `make synth`, `floorplan`, `place`, `clock`, `route`, `gds` | the implementation stages, each writing a database under `build/bte/` |
+| `make check-cases`, `make scan-cases` | the own checks on their bad inputs, each of which must fail |
 | `make cells` | cells by unit from a hierarchical synthesis |
-| `make picture` | `doc/placed.png` from the detailed placement |
+| `make picture` | `doc/layout.png` from the final database |
 
+A stage is redone when the content of its inputs changes, not their dates.
 `build/` holds everything that is built and is never committed.
