@@ -623,11 +623,12 @@ Clock gates
 ~~~~~~~~~~~
 
 ``bte_clock_gate`` wraps the kit's ICG with ``scan_enable`` as test enable.
-There is one gate per slice at its tap (enabled while a burst or a readout is
-in its pipeline) and one each on the combine's measurement stage, the
-monopulse unit with the loop filter, the ranker, the ephemeris unit and the
-NCO, each enabled while its unit has work or its region reset is asserted,
-so that synchronous resets take effect. A gated unit must still see every
+The RTL has one gate per slice (enabled while a burst or a readout is in its
+pipeline) and one each on the combine's measurement stage, the monopulse unit
+with the loop filter, the ranker, the ephemeris unit and the NCO, each enabled
+while its unit has work or its region reset is asserted, so that synchronous
+resets take effect. The clock-tree stage clones each gate into the trunk taps
+that its sinks occupy (see Floorplan and clocking). A gated unit must still see every
 event addressed to it: the enable is asserted at least one cycle before it.
 
 Scan chains
@@ -710,10 +711,21 @@ The broadcast tree has its root at the beam port registers in the middle of
 the slice region, and no stage drives more than about 60 µm of wire, so three
 stages reach the farthest slice (125 µm).
 
-``core_clk`` enters at the middle of the south edge and runs along a trunk on
-M6 and M7 built from SLVT clock cells, with one tap per slice and per region.
-Each slice's clock gate sits at its tap, so gated and free leaves have the
-same depth. The latency budget at SS is:
+``core_clk`` enters at the middle of the south edge, passes the test clock
+mux beside its pin, and runs along a trunk of SLVT clock cells (``BUFx24``
+and ``BUFx16f``) that splits in equal branches from the root at mid height to
+halves and eighths of the strip. Each eighth drives four taps, so sixteen taps
+about 27 µm apart cover the strip. A slice's sinks span three or four taps,
+and the units behind the other gates span more, so every clock gate is cloned
+into each tap that holds at least eight of its sinks: the clones share the
+gate's enable and test enable, and each drives only its own tap's share.
+Free flops hang on one ``BUFx6f`` a tap, so gated and free leaves have the
+same depth. Below the taps the tool builds local trees on those nets alone,
+and a last step evens their depth with delay buffers. The macros' clock pins
+take the clock from a spine of their own beside the root, through one driver
+a pin (a clone of the macro's gate, or a buffer for the ungated pilot
+memory), so that the skew plan below can set them. The latency budget at SS
+is:
 
 .. list-table::
    :header-rows: 1
@@ -735,8 +747,7 @@ same depth. The latency budget at SS is:
 
 The macros need 50 ps of hold on every input at every corner, while the clock
 buffers speed up at FF by a factor of about 0.58. Their clock pins are
-therefore planned 50 ps early at FF, which is about 85 ps early at SS. The
-skew plan of the first routed database gives every offset at both corners.
+therefore planned 50 ps early at FF, which is about 85 ps early at SS.
 
 Skew plan
 ~~~~~~~~~
