@@ -626,8 +626,9 @@ Clock gates
 The RTL has one gate per slice (enabled while a burst or a readout is in its
 pipeline) and one each on the combine's measurement stage, the monopulse unit
 with the loop filter, the ranker, the ephemeris unit and the NCO, each enabled
-while its unit has work or its region reset is asserted, so that synchronous
-resets take effect. The clock-tree stage clones each gate into the trunk taps
+while its unit has work, an AHB access to its memory is pending, or its
+region reset is asserted, so that AHB accesses reach the gated macros and
+synchronous resets take effect. The clock-tree stage clones each gate into the trunk taps
 that its sinks occupy (see Floorplan and clocking). A gated unit must still see every
 event addressed to it: the enable is asserted at least one cycle before it.
 
@@ -679,10 +680,12 @@ Floorplan and clocking
 ----------------------
 
 The outline is a 5:1 strip between the beamformer (south) and the demodulator
-(north), about 346 by 69 µm at the start. It comes from about 9,400 µm² of
-cells after scan at 52% utilisation, plus the ten macros (``SLICES`` + 3 at ``LANES`` = 12) with their pin
-channels and halos, and it is fixed from the first synthesis at RTL freeze.
-Utilisation is cell area over the row area outside macros and their halos.
+(north). It comes from the cell area after scan at 52% utilisation, plus the
+ten macros (``SLICES`` + 3 at ``LANES`` = 12) with their pin channels and
+halos, and it is fixed from the netlist of the RTL freeze: a die of 436.320
+by 89.370 µm, with the core 1.08 µm inside it. Utilisation is cell area over
+the row area outside the macros, their halos and their pin channels, since
+the rows are cut around all three.
 
 .. list-table::
    :header-rows: 1
@@ -691,34 +694,40 @@ Utilisation is cell area over the row area outside macros and their halos.
      - length
      - contents
    * - configuration
-     - 21%, about 73 µm
+     - 21%, about 91 µm
      - AHB pins and slave, ephemeris, candidate state and pilot macros,
        ephemeris unit, ranker, registers, NCO; demodulator and scan pins on
        the north edge
    * - slices
-     - 72%, about 249 µm
-     - ``SLICES`` slices of about 27 µm, beam pins and ``core_clk`` on the
+     - 72%, about 313 µm
+     - ``SLICES`` slices of about 44.7 µm, beam pins and ``core_clk`` on the
        south edge at the middle
    * - pointing
-     - 7%, about 24 µm
+     - 7%, about 31 µm
      - measurement stage, monopulse, loop filter, steering FIFO and
        ``steer_clk`` logic, steering pins
 
-Each macro sits against the north core edge with its pin edge (M4, west side
-in orientation N) facing its own logic and a pin channel of about 5 µm kept
-free of cells. A slice's 64-bit write and read buses stay within its 27 µm.
-The broadcast tree has its root at the beam port registers in the middle of
-the slice region, and no stage drives more than about 60 µm of wire, so three
-stages reach the farthest slice (125 µm).
+The plan's first outline (about 346 by 69 µm, slices of 27 µm) assumed about
+9,400 µm² of cells. The netlist has about 17,300 µm², so the strip grew at
+the same 5:1 shape and each of the seven slices is 44.7 µm long. Each macro
+sits against the north core edge with its pin edge (M4, west side in
+orientation N) facing its own logic and a pin channel of about 5 µm kept free
+of cells. A slice's 64-bit write and read buses stay within its 44.7 µm. The
+broadcast tree has its root at the beam port registers in the middle of the
+slice region, and no stage drives more than about 60 µm of wire, so three
+stages reach the farthest slice (about 157 µm).
 
 ``core_clk`` enters at the middle of the south edge, passes the test clock
 mux beside its pin, and runs along a trunk of SLVT clock cells (``BUFx24``
 and ``BUFx16f``) that splits in equal branches from the root at mid height to
-halves and eighths of the strip. Each eighth drives four taps, so sixteen taps
-about 27 µm apart cover the strip. A slice's sinks span three or four taps,
-and the units behind the other gates span more, so every clock gate is cloned
-into each tap that holds at least eight of its sinks: the clones share the
-gate's enable and test enable, and each drives only its own tap's share.
+two buffers at the quarter points and four at the eighth points. Each of
+those four drives four taps, so sixteen taps about 27 µm apart cover the
+436 µm strip. A slice's sinks span two or three taps, and the units behind
+the other gates span more, so every clock gate is cloned into each tap that
+holds at least eight of its sinks. The clones share the gate's enable and
+test enable, and each drives its own tap's share. A tap with fewer sinks of a
+gate hands them to the nearest clone, and the clock check measures the skew
+that this leaves.
 Free flops hang on one ``BUFx6f`` a tap, so gated and free leaves have the
 same depth. Below the taps the tool builds local trees on those nets alone,
 and a last step evens their depth with delay buffers. The macros' clock pins
@@ -734,7 +743,7 @@ is:
      - budget at SS
    * - input buffer and ``bte_clock_mux``
      - 60 ps
-   * - trunk to the farthest tap (about 175 µm)
+   * - trunk to the farthest tap (about 240 µm with the rise to mid height)
      - 130 ps
    * - clock gate at the tap
      - 50 ps
@@ -771,8 +780,10 @@ negative one is early:
      - -50
      - 50 ps of hold on every macro input
 
-Every other ``core_clk`` flop, the port registers included, stays at the
-mean. At both corners the flops outside the plan must lie within 80 ps of
+The offset covers only the macros' own 50 ps of hold. At FF the registers
+that drive macro inputs still need hold buffers, which the 8% hold-buffer
+budget takes in. Every other ``core_clk`` flop, the port registers included,
+stays at the mean. At both corners the flops outside the plan must lie within 80 ps of
 each other, each planned pin within 15 ps of its offset, and the insertion
 delay within the 350 ps budget above.
 
@@ -793,8 +804,12 @@ macro, and the standard-cell rails. The chip's power bumps are assumed on a
 50 µm pitch with 16 µm square pads, and the IR-drop feed points lie on the M9
 straps under each pad. Each rail's bumps form a 50 µm square grid, and the VSS
 grid is offset from the VDD grid by half a pitch in both directions, with the
-block's horizontal centre line midway between a VDD row and a VSS row. Along
-every M9 strap that passes under a pad of its own net, a feed point is taken
-every 4 µm (``scripts/bump_sources.py`` writes them from the final DEF). The block draws about 35 mW (1.5 W/mm²), of which
+block's horizontal centre line midway between a VDD row and a VSS row. The
+50 µm is thus each rail's own pitch, and the array as a whole is 35 µm on the
+diagonal. With one 50 µm array shared by both rails the drop would be higher,
+so the figure holds only until chip integration gives the bump map. On every
+M9 strap of the pad's own net that passes under a pad, feed points are taken
+every 4 µm along the part of the strap under the pad, four per strap and pad
+(``scripts/bump_sources.py`` writes them from the final DEF). The block draws about 35 mW (1.5 W/mm²), of which
 1.5 mW per SRAM is an estimate from the macros' typical-only views. The
 static drop limit is 2.5% per rail.
