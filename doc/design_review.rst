@@ -282,3 +282,92 @@ in the specification.
      - low
      - Each is stated in the specification and the interface.
      - bench runs ``ahb`` and ``ranker``
+
+Review of the clock, scan and power plan
+----------------------------------------
+
+The first full pass changed the plan again: scan chains by domain, the
+``core_clk`` trunk with clock gates cloned into its taps and the macro clocks
+on a spine of their own, the skew plan, the bump model and its feed points.
+A reviewer who had only the requirements and the changed specification
+worked cases through it. Faults 1, 3, 4, 5, 6, 7 and 9 were faults of the
+text, and the specification now says what the design does. Faults 2 and 8
+stand as open items of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The gate enables named only the unit's work and its region reset, so
+       an AHB write to the ephemeris or candidate-state memory with the
+       engine idle would find the macro's clock stopped.
+     - high
+     - The RTL's enables already include the pending AHB request of each
+       gated memory. The specification now says so.
+     - bench run ``ahb`` (loading and read-back of every memory with the
+       engine idle) and gate simulation of it
+   * - W2
+     - In ``shift`` all three trees carry ``scan_clk``. The ``hclk`` tree is
+       about 180 ps shorter than ``core_clk``'s at SS, so capture paths from
+       ``hclk`` flops into ``core_clk`` flops miss hold by about 100 ps at FF.
+     - medium
+     - Open. Balance the ``scan_clk`` legs into the ``hclk`` and
+       ``steer_clk`` muxes against ``core_clk``'s, and repair hold in
+       ``shift`` as well as ``func``.
+     - sign-off hold in ``shift`` (route-1: -365 ps at SS, listed pending)
+   * - W3
+     - The trunk text gave eighths driving four taps each (32 taps) and
+       sixteen taps 27 µm apart on a 346 µm strip that cannot hold them.
+     - medium
+     - Two quarter and four eighth buffers drive four taps each, sixteen
+       taps 27 µm apart on the 436 µm strip; the trunk length is counted with
+       the rise to mid height.
+     - clock check at SS and FF (route-2 tree: insertion 319 and 220 ps)
+   * - W4
+     - Seven slices of 27 µm do not fill 72% of a 346 µm strip, and the
+       broadcast reach rested on that figure.
+     - medium
+     - The specification gives the frozen outline (436.320 by 89.370 µm)
+       and the 44.7 µm slices it yields, with the broadcast reach.
+     - floorplan and scan check (regions, macro order)
+   * - W5
+     - Cloning a gate only into taps with eight or more of its sinks left
+       the rest of its flops without a stated driver.
+     - medium
+     - A tap with fewer sinks hands them to the nearest clone; the skew it
+       leaves is measured.
+     - clock check (route-2 tree: flop skew 26 ps at SS, 20 ps at FF)
+   * - W6
+     - A 50 µm bump pitch read as one array shared by both rails has half
+       the bumps the model uses, and the drop rises with the distance to the
+       pads.
+     - medium
+     - The specification states that 50 µm is each rail's pitch and that the
+       figure holds only until chip integration gives the bump map.
+     - sign-off IR drop (route-1: 5.12%, listed pending)
+   * - W7
+     - The text read as feed points all along each M9 strap, which would
+       hold the strap ideal far from the pad.
+     - medium
+     - Feed points lie only where the strap passes under the pad, four per
+       strap and pad, as the generator writes them.
+     - ``signoff/bte.sources.toml``, from ``scripts/bump_sources.py``
+   * - W8
+     - The macro offset covers only the macros' own 50 ps of hold, so at FF
+       the registers that drive macro inputs still need hold buffers.
+     - low
+     - Stated in the skew plan, and taken in by the hold-buffer budget.
+     - sign-off hold at FF and the cell check (route-1: 5.62% hold buffers)
+   * - W9
+     - Utilisation counted the pin channels as rows, which would put the
+       start below 52%.
+     - low
+     - The rows are cut around macros, halos and pin channels alike, and the
+       specification now defines utilisation that way.
+     - floorplan and scan check (utilisation at the start)
