@@ -106,7 +106,9 @@ The sign-off verdict, as ``signoff run signoff/bte.toml`` printed it
             power_mw=65.16 setup_slack_ns=-0.33086 hold_slack_ns=-0.36547
 
 Power comes to 65 mW at TT on the workload, against the plan's estimate of
-about 35 mW, with the SRAMs at their 1.5 mW each. The IR drop is reported at
+about 35 mW. Of it, 39.4 mW is the macros' (their Liberty power with the
+1.5 mW each of ``power.macro_mw``, an estimate on typical-only views), 12.2 mW
+the clock and 1.7 mW leakage. The IR drop is reported at
 that power. Its average over the VDD grid is 9.7 mV (1.4%), and the worst
 points sit on the macros, which the grid feeds through M5 straps alone.
 

@@ -53,7 +53,7 @@ route-1's sign-off or from the project's own checks on its final database.
 | triples per cycle (`FIGURE triples_per_cycle`) | at least 1.0 | 1.0 | route-1 sign-off, bench `workload` | met |
 | pointing update interval (`FIGURE update_interval_cycles`) | at most 1,024 cycles | 1,024 | route-1 sign-off, bench `workload` | met |
 | pointing latency (`FIGURE pointing_latency_ns`) | at most 40 ns | 36.5 ns (33.4 to 36.5 over the `steer_clk` phase) | route-1 sign-off, bench `workload` and `phases_*` | met |
-| bench, gate simulation, coverage, mutants | pass | all pass: 12 runs, 24 gate runs, 90% lines and branches, 27 of 30 and 19 of 20 mutants | route-1 sign-off | met |
+| bench, gate simulation, coverage, mutants | pass | all pass: 12 runs, 24 gate runs, 97.9% of lines and 96.1% of branches, 27 of 30 and 19 of 20 mutants | route-1 sign-off | met |
 | equivalence, structure, crossings, LVS, DRC | pass | pass | route-1 sign-off | met |
 | final netlist against the RTL (`rtl`) | pass | 2,476 of 13,630 registers unpaired or differing, 2 macro inputs | route-1 sign-off | **missed** (see open items) |
 | cells | about 50,000 placed instances (plan estimate); at most 150,000 at synthesis (sign-off `size`) | 125,922 at synthesis, 145,712 placed standard cells | route-1 | plan estimate **missed**, sign-off size met |
