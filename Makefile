@@ -79,7 +79,7 @@ $(eval $(call stage,3_2_scan_chains,$(STAGES)/3_1_global_place.odb,scan_chains,$
 $(eval $(call stage,3_3_repair_design,$(STAGES)/3_2_scan_chains.odb,repair_design,$(STAGES)/3_2_scan_chains.digest))
 $(eval $(call stage,3_4_detail_place,$(STAGES)/3_3_repair_design.odb,detail_place,$(STAGES)/3_3_repair_design.digest))
 $(eval $(call stage,3_5_placed,$(STAGES)/3_4_detail_place.odb,repair_timing,$(STAGES)/3_4_detail_place.digest))
-$(eval $(call stage,4_1_clock_tree,$(STAGES)/3_4_detail_place.odb,clock_tree,$(STAGES)/3_4_detail_place.digest))
+$(eval $(call stage,4_1_clock_tree,$(STAGES)/3_5_placed.odb,clock_tree,$(STAGES)/3_5_placed.digest))
 $(eval $(call stage,4_2_clock_repair,$(STAGES)/4_1_clock_tree.odb,clock_repair,$(STAGES)/4_1_clock_tree.digest))
 $(eval $(call stage,5_1_global_route,$(STAGES)/4_2_clock_repair.odb,global_route,$(STAGES)/4_2_clock_repair.digest))
 $(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route,$(STAGES)/5_1_global_route.digest))
