@@ -90,3 +90,13 @@ means the stage was not reached.
      - 0 (router), DRC and LVS pass
      - 18,984 placed cells, +2% over synthesis
      - `route-1 <route-1.rst>`_
+   * - route-2
+     - ac08760 (RTL freeze)
+     - repair after the hand-trunk tree
+     - -182.1 after repair (-415.7 before)
+     - -185 after repair
+     - +7.1, with 4,149 hold buffers
+     - 
+     - 
+     - 20,955 after repair
+     - `route-2 <route-2.rst>`_
