@@ -100,3 +100,7 @@ means the stage was not reached.
      - 
      - 20,955 after repair
      - `route-2 <route-2.rst>`_
+
+``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
+holds the main figures of route-1 (bench, size, placement, routing, power and
+slack), against which sign-off's record check compares later runs.
