@@ -92,11 +92,11 @@ means the stage was not reached.
      - `route-1 <route-1.rst>`_
    * - route-2
      - ac08760 (RTL freeze)
-     - repair after the hand-trunk tree
-     - -182.1 after repair (-415.7 before)
-     - -185 after repair
-     - +7.1, with 4,149 hold buffers
-     - 
+     - global route on the hand-trunk tree
+     - -182.1 after repair (-415.7 before), -274.5 at global route
+     - -185 after repair, -261 at global route
+     - +7.1 after repair with 4,149 hold buffers, +3.2 at global route
+     - 0
      - 
      - 20,955 after repair
      - `route-2 <route-2.rst>`_

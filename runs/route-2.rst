@@ -40,6 +40,9 @@ placement parasitics.
    * - cell area after repair
      - 21,729 µm²
      - 20,955 µm²
+   * - global route: overflow, WNS, TNS, hold WNS
+     - 0, -355 ps, -410 ns, -9.7 ps
+     - 0, -275 ps, -261 ns, +3.2 ps
 
 The skew plan puts every macro clock pin within 5 ps of its -85 ps offset at
 SS. At FF the pins lie between -67 and -47 ps against -50, so up to 17 ps off,
@@ -62,3 +65,8 @@ clocks, reached -28 ps on the same logic. The timing repair at placement is
 therefore back in the chain ahead of the tree (the tree stage now starts from
 ``3_5_placed``), so that the repair after the tree only has the tree's own
 effect to close.
+
+Global routing met no overflow (21% of the resources used) and read setup
+at -275 ps with global-route parasitics, so the stage left timing repair out,
+as it does for any miss over 100 ps. The slew and load repair freed
+``scan_mode`` there. Route-2 was not detail-routed in this session.

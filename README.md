@@ -32,8 +32,9 @@ fails. Every miss is listed in `signoff/pending` with its figure, and
 `runs/route-1.rst` gives the diagnosis. The hand-built `core_clk` trunk that
 answers the clock misses is in the flow since commit cd39b2d. Run route-2
 took the frozen RTL through it: insertion 319 ps and skew 26 ps at SS, hold
-buffers down from 14,642 to 4,149, and setup after repair -182 ps on logic
-paths (runs/route-2.rst). Route-2 was not routed in this session.
+buffers down from 14,642 to 4,149, setup after repair -182 ps on logic
+paths, and global routing without overflow at -275 ps (runs/route-2.rst).
+Route-2 was not detail-routed in this session.
 
 A flat block has no hierarchy to time flat: sign-off times the one flat
 layout, with the macros by their Liberty views.
