@@ -127,8 +127,11 @@ route-1's sign-off or from the project's own checks on its final database.
   gate-level power-up.
 * **Not built yet:** the hand-off views (LEF, Liberty, SPEF and SDC of the
   block) and their `make` target.
-* **CI time.** `make ci` took 33 minutes in its last run, against an aim of
-  20, most of it synthesis and the flow through detailed placement.
+* **CI time.** `.ci/run` took 34 minutes in a dry run on a clean clone of
+  commit a83fff7 (CI=true, empty HOME), against an aim of 20, most of it
+  synthesis and the flow through detailed placement. The own checks' bad
+  inputs (`make check-cases`, `make scan-cases`) are not in CI; each was run
+  once and failed as it should.
 
 ## Building and testing
 
