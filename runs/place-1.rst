@@ -27,7 +27,8 @@ place-2 repeats global placement without the timing-driven mode (3.5 minutes),
 then port buffers and ``repair_design`` (1,091 buffers in 165 nets, mostly on
 ``scan_enable``) and detailed placement. The floorplan and scan check passes on
 it (utilisation 52.4% at the start and 53.0% after placement, 24.1% of cells
-SLVT), and ``doc/placed.png`` is drawn from it.
+SLVT), and the README's first layout picture was drawn from it (since replaced by
+route-1's ``doc/layout.png``).
 
 .. code-block:: text
 
