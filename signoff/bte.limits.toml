@@ -98,3 +98,9 @@ max = 1024
 [[goal]]
 figure = "bench_pointing_latency_ns"
 max = 40.0
+
+# Outline fixed at RTL freeze: 52% utilisation of the frozen netlist on a
+# 5:1 strip gives a die of 436.320 by 89.370 um
+[[goal]]
+figure = "die_area_um2"
+max = 38994.0
