@@ -207,7 +207,8 @@ AHB-Lite slave
 --------------
 
 The slave takes 32-bit transfers only (``ahb_hsize`` = 2, word-aligned
-addresses). SEQ is treated as NONSEQ, and the slave never splits a burst.
+addresses). A byte, halfword or wider transfer gets ERROR at any address and
+writes nothing. SEQ is treated as NONSEQ, and the slave never splits a burst.
 
 .. list-table::
    :header-rows: 1

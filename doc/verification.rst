@@ -33,8 +33,9 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 187,000 core cycles and
-5.9 MB of case files, and about 4 s in Verilator.
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 195,000 core cycles and
+6.1 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
+runs, so new stimulus goes at the end of an existing run.
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +67,13 @@ All runs use ``LANES`` = 12, the value set from the first synthesis. Together th
        moved to candidate 29 with one request for candidate 2 and no repeat at
        the next pass, with a read of ``BEAM[2]`` as the last transfer before
        it (only a write forgets the request), and clears of counters and
-       valid flags.
-     - 25,300
+       valid flags. At the end come byte, halfword and doubleword writes to
+       every register, counter and memory region and reads of every region,
+       at word-aligned addresses and at byte and halfword offsets. Each must
+       get the two-cycle ERROR, and word reads afterwards show that no
+       register, counter, pending mark, memory word, staging register or
+       read latch has changed.
+     - 28,400
    * - ``bursts``
      - Strays before any burst and after a burst, gapped and out-of-order
        bursts with junk beam indices after the first triple, one beam's frames
@@ -77,7 +83,14 @@ All runs use ``LANES`` = 12, the value set from the first synthesis. Together th
        the initial core reset ignores and on the first it takes, lane ties
        (below), and last frames of the four beams that close 16 cycles apart
        with frame times one step apart, read back from the candidate rows.
-     - 17,100
+       Twelve frames of beams 0 to 2 follow, some opened by short bursts so
+       that ephemeris requests wait in the buffer. A ``CONTROL`` write placed
+       to the edge (see below) sets beam 1's probe bit within one wait and
+       clears it within another, and the beam's next frame must follow the
+       bit as it stood at the request. A third request replaces a waiting
+       one, and a request in the cycle in which the buffer would start takes
+       its place. The replaced beam keeps its prediction.
+     - 22,100
    * - ``loop``
      - Both integrator rails on both axes, low SINR, the Doppler and delay
        rails of the ephemeris, zero |Σ|², |Σ|² of 1, 5 and 9 (normalisation
@@ -133,9 +146,11 @@ even ``LANES`` from 12 to 20 and every start offset (and that one word fewer
 misses chips at offsets 14 and 15 of a word at ``LANES`` = 20), the
 arithmetic corner cases (symmetric clamp, L(x), the monopulse shifts for m
 below 4, the loop and ephemeris rails, measurement clamps, lane ties, ranker
-ties), the strays next to a reset release, that the generator rewrites every
-case file byte for byte, and the workload's steering words against a
-separate, plain reading of the specification.
+ties), the strays next to a reset release, the ephemeris request buffer, the
+landing edge of a register write placed to the edge, the size field of
+``ahb.hex``, that the generator rewrites every case file byte for byte, and
+the workload's steering words against a separate, plain reading of the
+specification.
 
 Lane ties
 ~~~~~~~~~
@@ -179,7 +194,8 @@ the generator. The testbench reads them with ``$readmemh``.
    * - ``ahb.hex``
      - 96
      - One operation a line: [95:88] code, [87:76] address, [75:44] write or
-       expected read data, [43:0] argument.
+       expected read data, [43:0] argument. In a transfer, [43:40] is 0 for
+       a word and 8 + ``ahb_hsize`` for any other size.
    * - ``steer.hex``
      - 128
      - Expected steering words in order: [100] may be lost, [95:64] edge E of
@@ -223,10 +239,10 @@ Keeping the clock crossings deterministic
 -----------------------------------------
 
 The model runs on ``core_clk`` edges, and core edge c lies at c ns after core
-edge 0, as in the testbench. ``hclk`` has no fixed phase against it, so the
-model gives every AHB transfer a window of core edges in which it may act,
-and the generator places transfers so that no window meets an engine event
-that reads or writes the same state. The bounds below are wide of the
+edge 0, as in the testbench. In the chip ``hclk`` has no fixed phase against
+it, so the model gives every AHB transfer a window of core edges in which it
+may act, and the generator places transfers so that no window meets an engine
+event that reads or writes the same state. The bounds below are wide of the
 handshake of the specification (a transfer takes about 30 ns back to back):
 
 .. list-table::
@@ -270,6 +286,17 @@ either way, so it writes a value the target already holds (or, near a core
 reset, the register's reset value). A read latch or staging register that a
 reset may have touched is treated as unknown until it is loaded again.
 
+A window is too wide for a write that must land within the wait of a buffered
+ephemeris request, which is at most 15 cycles. Such a write is placed to the
+edge instead, from the testbench's fixed clock phases at the 1 ns ``core_clk``
+period, with ``hclk`` rising half-way between core edges 4k + 1 and 4k + 2. A
+register write issued at a WAIT for edge W on an idle bus goes out on the
+``hclk`` edge after the first core edge 4k + 1 not below W, and the register
+takes its value on core edge 4k + 13. The ``bursts`` run places its two
+``CONTROL`` writes this way, 9 and 8 edges after the request that must not see
+them, and the generator checks that each lands after the request and at least
+two edges before the buffered evaluation starts.
+
 
 Model conventions
 -----------------
@@ -284,6 +311,9 @@ below, and the cases avoid depending on it where they can.
 * The probe bit is read with the serving candidate at the ephemeris request,
   so a probe takes effect from the second frame after the ``CONTROL`` write.
   Handover checks use the ``CONTROL`` probe bit at the end of the pass.
+* An evaluation holds the ephemeris unit for 16 cycles, and a buffered
+  request starts in the cycle after, so a request that arrives 1 to 15 cycles
+  after the running one waits.
 * A measurement discarded for its clear generation does not count towards the
   eighth write that starts a pass, and leaves its row unchanged. The
   ``ranker`` run ends before the next pass, so it holds either way.

@@ -1,13 +1,20 @@
 """AHB operations of a bench run and the core-cycle windows in which they act."""
 from dataclasses import dataclass
 
-from engine import AHB, CaseError
+from engine import AHB, WORD, CaseError
 
 # bounds in core cycles, taken wide of the handshake described in the specification
 START = 8
 TRANSFER = 64
 ERROR_TRANSFER = 16
 SHORTEST = 8
+
+# The testbench's hclk rises half-way between core edges 4k + 1 and 4k + 2. A register write
+# issued at a WAIT on an idle bus goes out after the first core edge 4k + 1 that meets the WAIT,
+# and its register takes the value 12 core edges later.
+HCLK_CORE_EDGES = 4
+WAIT_EDGE_RESIDUE = 1
+REGISTER_WRITE_LATENCY = 12
 
 WRITE, READ, WRITE_ERROR, READ_ERROR, IDLE, WAIT, READ_UNCHECKED, BUSY, READ_LOST, EITHER = (
     0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A)
@@ -25,6 +32,7 @@ class Op:
     code: int = 0
     expect: int = 0
     near_core_reset: bool = False
+    hsize: int = WORD
 
     @property
     def write(self):
@@ -32,7 +40,9 @@ class Op:
 
     def encode(self):
         data = self.data if self.write else self.expect
-        return self.code << 88 | (self.address & 0xFFF) << 76 | (data & 0xFFFFFFFF) << 44 | self.argument
+        size = 0 if self.hsize == WORD else 8 | self.hsize
+        return (self.code << 88 | (self.address & 0xFFF) << 76 | (data & 0xFFFFFFFF) << 44 | size << 40
+                | self.argument)
 
 
 class Program:
@@ -74,11 +84,34 @@ class Program:
         self.low += 4
         self.high += 16
 
-    def write(self, address, data):
-        return self.transfer(Op("write", address=address, data=data & 0xFFFFFFFF))
+    def write(self, address, data, hsize=WORD):
+        return self.transfer(Op("write", address=address, data=data & 0xFFFFFFFF, hsize=hsize))
 
-    def read(self, address, check=True):
-        return self.transfer(Op("read", address=address, check=check))
+    def read(self, address, check=True, hsize=WORD):
+        return self.transfer(Op("read", address=address, check=check, hsize=hsize))
+
+    def register_write_at(self, edge, address, data):
+        """A register write issued at a WAIT on an idle bus, taken by the core on an edge known exactly."""
+        if edge < self.high + START:
+            raise CaseError(f"register write at edge {edge} issued while the bus may still be busy")
+        if address >= 0x400 or self.engine.decode_error(address, True):
+            raise CaseError(f"register write at {address:#05x} is not a permitted register")
+        met = edge + (WAIT_EDGE_RESIDUE - edge) % HCLK_CORE_EDGES
+        landing = met + REGISTER_WRITE_LATENCY
+        for start, end in self.ahb_resets:
+            if start - TRANSFER <= landing and edge <= end + START:
+                raise CaseError(f"register write at edge {edge} near the AHB reset from edge {start}")
+        for start, end in self.core_resets:
+            if start - 4 <= landing + TRANSFER and edge <= end + 24:
+                raise CaseError(f"register write at edge {edge} near the core reset of lines {start} to {end}")
+        self.wait(edge)
+        op = Op("write", address=address, data=data & 0xFFFFFFFF, code=WRITE, low=landing, high=landing)
+        op.state = "okay"
+        self.low = landing + SHORTEST
+        self.high = landing + TRANSFER
+        self.ops.append(op)
+        self.engine.schedule(landing, AHB, self.execute, op)
+        return op
 
     def read_lost(self):
         return self.transfer(Op("lost", address=0x04C))
@@ -88,7 +121,7 @@ class Program:
         return self.high
 
     def transfer(self, op):
-        decode_error = self.engine.decode_error(op.address, op.write)
+        decode_error = self.engine.decode_error(op.address, op.write, op.hsize)
         low, high = self.low, self.high + (ERROR_TRANSFER if decode_error else TRANSFER)
         quick = self.high + ERROR_TRANSFER
         cut = False

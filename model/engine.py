@@ -15,6 +15,7 @@ PENDING, MEAS_VALID, STATUS = 0x014, 0x018, 0x01C
 BEAM_BASE, BEST_BASE = 0x020, 0x060
 COUNTERS = {0x040: "short", 0x044: "stray", 0x048: "dropped", 0x04C: "lost"}
 EPHEMERIS_BASE, PILOT_BASE, CANDIDATE_BASE, CANDIDATE_END = 0x400, 0x800, 0xC00, 0xD00
+WORD = 2
 
 # event order within one edge
 SEGMENT_WRITE, MEASURE, RANK_READ, PASS_END, LOOP, STEER, EVALUATE, AHB = range(8)
@@ -129,6 +130,7 @@ class Engine:
         self.engine_reads = {}
         self.engine_writes = {}
         self.ahb_accesses = []
+        self.waits = []
 
         # steering words lost to steer_rst_n cannot be counted by the model
         self.lost_known = True
@@ -169,7 +171,8 @@ class Engine:
         self.open = None
         self.last_read = None
         self.readouts = []
-        self.evaluating = None
+        self.ephemeris_free = 0
+        self.queued = None
         self.measurements = 0
         self.lost_known = True
         self.counters["lost"] = 0
@@ -296,8 +299,6 @@ class Engine:
     def start_burst(self, beam, port, timestamp):
         segment = self.segment[beam]
         if segment == 0:
-            if self.evaluating is not None:
-                raise CaseError(f"ephemeris request of beam {beam} at edge {port + 1} would queue")
             prediction = self.prediction[beam]
             context = Context(prediction.ready, prediction.candidate, prediction.doppler, prediction.delay,
                               prediction.probe, (timestamp >> 10) & 0xFFFF)
@@ -308,8 +309,7 @@ class Engine:
             probe = (self.control >> (8 + beam)) & 1
             self.log_read(("serving", beam), port + 1)
             self.log_read(("probe", beam), port + 1)
-            self.evaluating = beam
-            self.schedule(port + 17, EVALUATE, self.evaluate, beam, candidate, probe, timestamp, port + 1)
+            self.request(port + 2, (beam, candidate, probe, timestamp, port + 1))
         frame = self.frame[beam]
         context = frame.context
         start = (arith.code_offset(context.delay) + 16 * segment) % arith.CHIPS
@@ -540,8 +540,29 @@ class Engine:
 
     # ephemeris
 
+    def request(self, edge, arguments):
+        """Ephemeris request in the cycle before the given edge, which starts an evaluation there if idle."""
+        self.start_queued(edge)
+        if self.queued and edge == self.ephemeris_free:
+            self.queued = None
+        if edge < self.ephemeris_free:
+            if not self.queued:
+                self.schedule(self.ephemeris_free, EVALUATE, self.start_queued, self.ephemeris_free + 1)
+            self.queued = (edge, arguments)
+            return
+        self.start_evaluation(edge, arguments)
+
+    def start_queued(self, edge):
+        if self.queued and self.ephemeris_free < edge:
+            (request, arguments), self.queued = self.queued, None
+            self.waits.append((arguments[0], request, self.ephemeris_free))
+            self.start_evaluation(self.ephemeris_free, arguments)
+
+    def start_evaluation(self, edge, arguments):
+        self.ephemeris_free = edge + 16
+        self.schedule(edge + 15, EVALUATE, self.evaluate, *arguments)
+
     def evaluate(self, beam, candidate, probe, timestamp, request):
-        self.evaluating = None
         self.log_read(("pending", candidate), request, self.edge)
         rows = list(range(4 * candidate, 4 * candidate + 4))
         for row in rows:
@@ -652,9 +673,9 @@ class Engine:
         else:
             raise CaseError(f"write of register {address:#05x}")
 
-    def decode_error(self, address, write):
+    def decode_error(self, address, write, hsize=WORD):
         """True when the address phase alone makes the transfer an ERROR."""
-        if address & 3:
+        if hsize != WORD or address & 3:
             return True
         if address < 0x400:
             if address >= 0x080 or 0x050 <= address < 0x060:

@@ -494,8 +494,60 @@ def bursts():
     for candidate in beams:
         program.read(candidate_address(candidate))
         program.read(candidate_address(candidate) + 4)
+    end, landed = buffered_requests(run, control=0x000F)
     run.simulate(end + 16)
+    check_buffered_requests(run, landed)
     return run
+
+
+def buffered_requests(run, control):
+    """Frames of beams 0 to 2 whose short opening bursts make ephemeris requests wait in the buffer."""
+    program = run.program
+    beams = [0, 1, 2]
+    start = align(program.settled() + 32, 16)
+
+    # In frames 2 and 5 beam 1 waits 15 cycles behind beam 0's evaluation, in frame 7 beam 2's
+    # request replaces it in the buffer, and in frame 9 beam 2's request comes in the cycle in
+    # which the buffer would start.
+    openings = {2: (1, 16, 16), 5: (1, 16, 16), 7: (1, 1, 16), 9: (1, 15, 16)}
+    opening_line = []
+    line = start
+    for frame in range(12):
+        opening_line.append(line)
+        for round_index in range(8):
+            lengths = openings.get(frame, (16, 16, 16)) if round_index == 0 else (16, 16, 16)
+            for beam, length in zip(beams, lengths):
+                run.burst(line, beam, length=length)
+                line += length
+    end = line
+
+    # Beam 1's probe bit set and cleared while its request waits. The request keeps the bit it
+    # saw when it arrived, so the steering word of the beam's next frame comes or goes by it.
+    probe = 1 << (8 + 1)
+    landed = [program.register_write_at(opening_line[2] - 1, CONTROL, control | probe)]
+    program.wait(clear_of_requests(run, opening_line[3] + 100, 1, [1]))
+    program.write(CONTROL, control)
+    program.wait(clear_of_requests(run, opening_line[4] + 100, 1, [1]))
+    program.write(CONTROL, control | probe)
+    landed.append(program.register_write_at(opening_line[5] - 1, CONTROL, control))
+
+    program.wait(end + 200)
+    for address in (STATUS, SHORT_BURSTS, CONTROL):
+        program.read(address)
+    return end, landed
+
+
+def check_buffered_requests(run, landed):
+    engine = run.engine
+
+    # A write seen at the request but not at the start lands from the request's edge to two edges
+    # before the start.
+    for op in landed:
+        if not any(beam == 1 and request <= op.high <= start - 2 for beam, request, start in engine.waits):
+            raise CaseError(f"CONTROL write at edge {op.high} lands in no wait of beam 1")
+    probed = [frame.beam for frame in engine.frames_read if frame.read["context"].probe]
+    if probed != [1, 1]:
+        raise CaseError(f"probe frames of beams {probed}, not two of beam 1")
 
 
 def lane_tie(value):
@@ -1258,6 +1310,7 @@ def ahb():
     for candidate in (1, 2, 29):
         program.read(candidate_address(candidate))
         program.read(candidate_address(candidate) + 4)
+    wrong_size_transfers(run)
     run.simulate(end + 16)
     if not engine.kept:
         raise CaseError("no evaluation met the pending mark")
@@ -1266,6 +1319,62 @@ def ahb():
         if frame.read["context"].candidate != candidate or not frame.read.get("valid"):
             raise CaseError(f"the measurement at edge {edge} is not a valid one of candidate {candidate}")
     return run
+
+
+def wrong_size_transfers(run):
+    """Byte, halfword and doubleword transfers to every region, each answered with ERROR, and read-back."""
+    program = run.program
+
+    # candidate 5's set, which no beam serves, with its pending mark clear
+    rows = {20: 0x2020_0000_2020_0000, 22: 0x0000_2222_2222_0000, 23: 0x0023_0023_0023_0023}
+    for row, value in rows.items():
+        program.write(ephemeris_address(row), value & 0xFFFFFFFF)
+        program.write(ephemeris_address(row) + 4, value >> 32)
+
+    # every register, counter and memory written with the wrong size, mostly at word addresses
+    targets = [CONTROL, POWER_THRESHOLD, RANK_CONFIG, MAX_AGE, beam_register(3), MEAS_VALID, SHORT_BURSTS,
+               STRAY_TRIPLES, FRAMES_DROPPED, STEER_WORDS_LOST, pilot_address(232), pilot_address(233),
+               ephemeris_address(20) + 4, candidate_address(29) + 4]
+    for index, address in enumerate(targets):
+        for hsize in (0, 1):
+            program.write(address, 0xA5A5_5A5A ^ (index << 4 | hsize), hsize=hsize)
+    for address in (CONTROL, pilot_address(232)):
+        program.write(address, 0xFFFF_FFFF, hsize=3)
+    for offset in (1, 2, 3):
+        program.write(CONTROL + offset, 0xFFFF_FFFF, hsize=0)
+    program.write(POWER_THRESHOLD + 2, 0xFFFF_FFFF, hsize=1)
+
+    # the staging register keeps its word through a narrow low write, and a narrow high write
+    # commits nothing
+    program.write(ephemeris_address(22), 0x1357_9BDF)
+    program.write(ephemeris_address(22), 0xFFFF_FFFF, hsize=0)
+    program.write(ephemeris_address(22) + 4, 0xFFFF_FFFF, hsize=1)
+    program.read(ephemeris_address(22))
+    program.read(ephemeris_address(22) + 4)
+    program.write(ephemeris_address(22) + 4, 0x0000_2468)
+
+    # narrow reads of every region, none of which loads the read latch
+    program.read(ephemeris_address(22))
+    for address in (0x000, CONTROL, STATUS, PENDING, best_register(0), pilot_address(232),
+                    ephemeris_address(23), ephemeris_address(23) + 4, candidate_address(29),
+                    candidate_address(29) + 4):
+        for hsize in (0, 1):
+            program.read(address, hsize=hsize)
+    program.read(ephemeris_address(23), hsize=3)
+    program.read(CONTROL + 2, hsize=1)
+    program.read(ephemeris_address(22) + 4)
+
+    for address in (0x000, CONTROL, POWER_THRESHOLD, RANK_CONFIG, MAX_AGE, beam_register(3), MEAS_VALID,
+                    SHORT_BURSTS, STRAY_TRIPLES, FRAMES_DROPPED, STATUS, PENDING):
+        program.read(address)
+    program.read_lost()
+    for word in (232, 233):
+        program.read(pilot_address(word))
+    for row in rows:
+        program.read(ephemeris_address(row))
+        program.read(ephemeris_address(row) + 4)
+    program.read(candidate_address(29))
+    program.read(candidate_address(29) + 4)
 
 
 RUNS = {

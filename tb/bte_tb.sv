@@ -602,6 +602,11 @@ module bte_tb;
     return !op_writes(i) && op_code(i) != 8'h08;
   endfunction
 
+  // A transfer is a word unless argument bit 43 gives HSIZE in bits [42:40]
+  function automatic logic [2:0] op_hsize(input int i);
+    return ahb_ops[i][43] ? ahb_ops[i][42:40] : 3'd2;
+  endfunction
+
   task automatic complete_transfer(input logic error, input logic [31:0] rdata);
     logic [7:0]  code;
     logic [31:0] expected_data;
@@ -684,20 +689,22 @@ module bte_tb;
         ahb_htrans = TransNonseq;
         ahb_haddr  = ahb_ops[address_op][87:76];
         ahb_hwrite = op_writes(address_op);
+        ahb_hsize  = op_hsize(address_op);
       end
       AddressBusy: begin
         ahb_hsel   = 1;
         ahb_htrans = TransBusy;
         ahb_haddr  = ahb_ops[address_op][87:76];
         ahb_hwrite = 0;
+        ahb_hsize  = 3'd2;
       end
       default: begin
         ahb_hsel   = address_select;
         ahb_htrans = TransIdle;
         ahb_hwrite = 0;
+        ahb_hsize  = 3'd2;
       end
     endcase
-    ahb_hsize = 3'd2;
 
     // Write data is held for the whole data phase and inverted outside it, so
     // that a slave taking it in the wrong cycle writes the wrong value.

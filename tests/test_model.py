@@ -12,7 +12,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import arith  # noqa: E402
 import generate  # noqa: E402
-from engine import Engine, Line  # noqa: E402
+from ahb import WRITE_ERROR, Op, Program  # noqa: E402
+from engine import CONTROL, Engine, Line  # noqa: E402
 from tables import COS, RECIPROCAL, SIN  # noqa: E402
 
 
@@ -192,6 +193,53 @@ def test_ranker_ties_keep_candidate_order():
         arith.insert_ranked(best, candidate, value)
     assert best == [(9, 30), (4, 10), (2, 10), (1, 10), (5, 10), (6, 10), (7, 10), (8, 10)]
     assert arith.score(-128, -8, -32768, -16384, 0, 15) == -2048 - 16384 - 32768 - 120
+
+
+# ephemeris request buffer
+
+def started_evaluations(requests):
+    """Table writes of (beam, edge) for requests given as (start edge if idle, beam)."""
+    engine = Engine()
+    written = []
+    engine.evaluate = lambda beam, *rest: written.append((beam, engine.edge))
+    for edge, beam in requests:
+        engine.run_events(edge - 2)
+        engine.request(edge, (beam, beam, 0, 0, edge - 1))
+    engine.run_events(1000)
+    return written
+
+
+def test_request_waits_for_the_running_evaluation():
+    assert started_evaluations([(100, 0), (101, 1)]) == [(0, 115), (1, 131)]
+    assert started_evaluations([(100, 0), (115, 1)]) == [(0, 115), (1, 131)]
+    assert started_evaluations([(100, 0), (116, 1)]) == [(0, 115), (1, 131)]
+    assert started_evaluations([(100, 0), (101, 1), (117, 2)]) == [(0, 115), (1, 131), (2, 147)]
+
+
+def test_later_request_replaces_the_waiting_one():
+    assert started_evaluations([(100, 0), (101, 1), (102, 2)]) == [(0, 115), (2, 131)]
+    assert started_evaluations([(100, 0), (101, 1), (116, 2)]) == [(0, 115), (2, 131)]
+
+
+# AHB operations
+
+def test_register_write_lands_on_a_known_edge():
+    for wait, landing in ((100, 113), (101, 113), (102, 117), (105, 117), (106, 121)):
+        op = Program(Engine()).register_write_at(wait, CONTROL, 1)
+        assert (op.low, op.high) == (landing, landing)
+
+
+def test_transfer_size_field():
+    word = Op("write", address=0x804, data=0x1234, code=WRITE_ERROR)
+    assert word.encode() == WRITE_ERROR << 88 | 0x804 << 76 | 0x1234 << 44
+    for hsize in (0, 1, 3):
+        narrow = Op("write", address=0x804, data=0x1234, code=WRITE_ERROR, hsize=hsize)
+        assert narrow.encode() == word.encode() | (8 | hsize) << 40
+    program = Program(Engine())
+    program.wait(64)
+    assert program.write(CONTROL, 1, hsize=0).code == WRITE_ERROR
+    assert program.read(0x000, hsize=1).state == "error"
+    assert program.read(0x000).state == "okay"
 
 
 # the committed cases

@@ -112,15 +112,17 @@ route-1's sign-off or from the project's own checks on its final database.
   instances. The derotators are half of it: four real 16 by 12 products per
   lane and segment at one segment a cycle. Sign-off's size limit (1.5 times
   the locked 100,000) is met.
-* **Mutant survivors** (`LANES` = 12 draw): a reset value of a segment
-  store's read-valid flag, the core clock-mux select, the ephemeris macro's
-  enable and the ephemeris request buffer's probe bit. The first three change
-  no output in functional mode. The fourth is observable in principle, when a
-  `CONTROL` write lands within the wait of a queued ephemeris request, and has
-  no test yet because the model cannot place an AHB write that precisely.
-* **No wrong-size AHB test.** The case format has no `hsize` field, so the
-  ERROR on a transfer that is not 32 bits wide is decoded in the RTL but not
-  exercised by the bench.
+* **Mutant survivors** (`LANES` = 12 draw): 27 of the 30 mutants over all
+  modules and all 20 in control logic are caught. The three survivors are the
+  reset value of a segment store's read-valid flag, `scan_mode` stuck at 0 at
+  the steering clock mux's select, and the ephemeris macro's enable stuck at
+  1, and none of them can change an output in functional mode. The flag's one
+  extra valid cycle after reset only loads derotator sums that the next
+  segment 7 replaces before the combine takes any, the select is 0 whenever
+  the engine runs, and an enable left on only repeats the macro's last access
+  (a read that nothing takes, or the same word written to the same row). The
+  request buffer's probe bit is caught by the `bursts` run, which lands a
+  `CONTROL` write within the wait of a buffered ephemeris request.
 * **Four-state simulation.** Icarus resolves an unknown condition to a known
   branch, so a missing reset behind a condition can go unseen (removing
   `steer_valid`'s reset is not caught). A pass there does not cover
