@@ -14,6 +14,7 @@ module bte_steer_port (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        steer_clk,
   input  logic        steer_rst_n,
+  input  logic        scan_mode,
   input  logic        word_valid,
   input  logic [2:0]  word_beam,
   input  logic [15:0] word_azimuth,
@@ -156,6 +157,7 @@ module bte_steer_port (
   bte_reset_sync u_reset_sync_steer (
     .clk       (steer_clk),
     .rst_n_in  (steer_rst_n),
+    .scan_mode (scan_mode),
     .rst_n_out (steer_rst_sync_n)
   );
 

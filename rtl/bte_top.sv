@@ -97,6 +97,7 @@ module bte_top #(
   bte_reset_sync u_core_reset (
     .clk       (core_clock),
     .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
     .rst_n_out (core_rst_sync_n)
   );
 
@@ -737,6 +738,7 @@ module bte_top #(
     .core_rst_n      (core_rst_n),
     .steer_clk       (steer_clock),
     .steer_rst_n     (steer_rst_n),
+    .scan_mode       (scan_mode),
     .word_valid      (word_valid),
     .word_beam       (word_beam),
     .word_azimuth    (word_azimuth),
