@@ -29,6 +29,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 # The NCO's sine and cosine table (24 by 256) is a ROM that maps to gates.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# Register arrays mapped to flops under their RTL names before the memory passes
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_canonicalize.tcl)
 
 # Timing corners
 export CORNERS = slow fast
