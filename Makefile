@@ -27,7 +27,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC = constraints/bte_func.sdc constraints/bte_shift.sdc
 
-.PHONY: synth cells floorplan place clock route gds check-cells check-cases check-clock check-clock-final xprop scan-sim scan-sim-final scan-cases ci-flow check-flow check-floorplan clean-flow
+.PHONY: synth cells floorplan place clock route eco gds check-cells check-cases check-clock check-clock-final xprop scan-sim scan-sim-final scan-cases ci-flow check-flow check-floorplan clean-flow
 
 # Each step is redone when the content of its inputs changes, not their
 # dates: its digest file is rewritten only when the digest differs, and a
@@ -61,7 +61,7 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 
 # Implementation stages, each restartable from the database before it
 # Scripts that a stage sources besides its own
-STAGE_EXTRA_4_1_clock_tree = flow/clock_trunk.tcl flow/skew_plan.tcl
+STAGE_EXTRA_4_1_clock_tree = flow/clock_trunk.tcl flow/skew_plan.tcl flow/scan_legs.tcl
 
 # Arguments: stage, input file, script, digest of the input's own step
 define stage
@@ -81,9 +81,11 @@ $(eval $(call stage,3_4_detail_place,$(STAGES)/3_3_repair_design.odb,detail_plac
 $(eval $(call stage,3_5_placed,$(STAGES)/3_4_detail_place.odb,repair_timing,$(STAGES)/3_4_detail_place.digest))
 $(eval $(call stage,4_1_clock_tree,$(STAGES)/3_5_placed.odb,clock_tree,$(STAGES)/3_5_placed.digest))
 $(eval $(call stage,4_2_clock_repair,$(STAGES)/4_1_clock_tree.odb,clock_repair,$(STAGES)/4_1_clock_tree.digest))
-$(eval $(call stage,5_1_global_route,$(STAGES)/4_2_clock_repair.odb,global_route,$(STAGES)/4_2_clock_repair.digest))
+$(eval $(call stage,4_3_shift_hold,$(STAGES)/4_2_clock_repair.odb,shift_hold,$(STAGES)/4_2_clock_repair.digest))
+$(eval $(call stage,5_1_global_route,$(STAGES)/4_3_shift_hold.odb,global_route,$(STAGES)/4_3_shift_hold.digest))
 $(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route,$(STAGES)/5_1_global_route.digest))
-$(eval $(call stage,6_1_final,$(STAGES)/5_2_detail_route.odb,final,$(STAGES)/5_2_detail_route.digest))
+$(eval $(call stage,5_3_eco,$(STAGES)/5_2_detail_route.odb,eco,$(STAGES)/5_2_detail_route.digest))
+$(eval $(call stage,6_1_final,$(STAGES)/5_3_eco.odb,final,$(STAGES)/5_3_eco.digest))
 
 # Digests of what is built now, so that a build made before them is taken
 # as current: run once, then touch the databases in stage order.
@@ -93,9 +95,11 @@ floorplan: $(STAGES)/2_3_scan.odb
 
 place: $(STAGES)/3_5_placed.odb
 
-clock: $(STAGES)/4_2_clock_repair.odb
+clock: $(STAGES)/4_3_shift_hold.odb
 
 route: $(STAGES)/5_2_detail_route.odb
+
+eco: $(STAGES)/5_3_eco.odb
 
 # GDS, streamed by KLayout from the final DEF and the kit's cell layouts
 # The fake SRAMs have no layout in the kit, so their cells stay empty.

@@ -540,7 +540,10 @@ Resets
 ASAP7 has no scan flop with an asynchronous clear, so ordinary logic resets
 synchronously. Each reset pin is released through a ``bte_reset_sync`` in its
 own domain, whose output asserts at once and releases after two edges, and
-ordinary logic takes it through one more register per region.
+ordinary logic takes it through one more register per region. The
+synchronisers' clear is held off while ``scan_mode`` is 1, so that a reset
+pin cannot change them while ``scan_clk`` drives their tree. They stay off
+the chains, and in ``shift`` they have no recovery or removal check.
 ``ahb_hresetn`` is released on an ``hclk`` edge, so the AHB front end uses it
 directly as a synchronous reset, timed as an ``hclk`` input. The address phase
 sampled on the first edge after it rises is therefore taken.
@@ -788,28 +791,120 @@ each other, each planned pin within 15 ps of its offset, and the insertion
 delay within the 350 ps budget above.
 
 The clock-tree stage applies the plan once the tree is built. It measures
-each planned pin at SS and, where the pin is early, puts SLVT or LVT buffers
-on the pin's own clock net until it is within about 5 ps of its offset, then
-legalises them. A pin that arrives late is only reported, because only a
+each planned pin at SS and FF and, where the pin is early at both, puts SLVT
+or LVT buffers on the pin's own clock net, each time the size whose worse
+corner lands nearest the plan, until it is within about 5 ps of its offset
+or one corner has reached it, then legalises them. A pin that arrives late is only reported, because only a
 different tree can clock it earlier. The clock check measures each corner in
 a session of its own, from the clock port to the rising edge at each clock
 pin, midway between the early and the late arrival so that the derates
 cancel.
 
+Shift mode
+~~~~~~~~~~
+
+In ``shift`` one clock drives all three trees, so the paths between the
+domains are timed there as ordinary same-clock paths. The ``hclk`` and
+``steer_clk`` trees are much shorter than ``core_clk``'s (route-3 measured
+464 and 263 ps short at SS), which would make every such path miss hold by
+that much. The clock-tree stage therefore delays ``scan_clk`` on the test
+legs of the ``hclk`` and ``steer_clk`` muxes with SLVT buffers, chosen at both
+corners, until ``scan_clk`` reaches each tree's flops when it reaches the
+``core_clk`` flops. The functional clocks do not pass these buffers. A stage
+after the repair of the tree then repairs hold in ``shift`` at both corners,
+keeping ``shift`` setup. No path between the domains is false in ``shift``.
+
 Power
 -----
 
-The grid is a mesh on M8 and M9 over the whole strip, M5 straps over every
-macro, and the standard-cell rails. The chip's power bumps are assumed on a
-50 µm pitch with 16 µm square pads, and the IR-drop feed points lie on the M9
-straps under each pad. Each rail's bumps form a 50 µm square grid, and the VSS
-grid is offset from the VDD grid by half a pitch in both directions, with the
-block's horizontal centre line midway between a VDD row and a VSS row. The
-50 µm is thus each rail's own pitch, and the array as a whole is 35 µm on the
-diagonal. With one 50 µm array shared by both rails the drop would be higher,
-so the figure holds only until chip integration gives the bump map. On every
-M9 strap of the pad's own net that passes under a pad, feed points are taken
-every 4 µm along the part of the strap under the pad, four per strap and pad
-(``scripts/bump_sources.py`` writes them from the final DEF). The block draws about 35 mW (1.5 W/mm²), of which
-1.5 mW per SRAM is an estimate from the macros' typical-only views. The
-static drop limit is 2.5% per rail.
+The chip's power bumps are assumed on a 50 µm pitch with 16 µm square pads,
+and the IR-drop feed points lie on the M9 straps under each pad. Each rail's
+bumps form a 50 µm square grid, and the VSS grid is offset from the VDD grid
+by half a pitch in both directions, with the block's horizontal centre line
+midway between a VDD row and a VSS row. The 50 µm is thus each rail's own
+pitch, and the array as a whole is 35 µm on the diagonal. With one 50 µm
+array shared by both rails the drop would be higher, so the figure holds only
+until chip integration gives the bump map. On every M9 strap of the pad's own
+net that passes under a pad, feed points are taken every 4 µm along the part
+of the strap under the pad, four per strap and pad (``scripts/bump_sources.py``
+writes them from the final DEF). The static drop limit is 2.5% per rail
+(17.5 mV at 0.7 V).
+
+The block draws 65 mW at TT on the workload, as measured by route-1's
+sign-off (the planning estimate was about 35 mW). Of it, 39.4 mW is the
+macros', with 1.5 mW per SRAM added as an estimate on the typical-only views,
+and 25.8 mW the standard cells', of which 12.2 mW is the clock. That is 93 mA
+per rail, or 1.7 W/mm² over the die. Each rail's bump then serves a 50 by
+50 µm cell and about 6 mA. The segment store of a slice is the hot spot: it
+draws 4.5 mW (6.4 mA) from 8.4 by 28 µm, about eleven times the average
+density, and its current enters through M4 bars only.
+
+The grid, built by ``flow/grid.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (µm)
+     - pitch of a VDD/VSS pair (µm)
+     - where
+     - connection to the layer below
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+     - cell rows
+     - M1 to M2 along the rails
+   * - M5
+     - vertical
+     - 0.12, 0.072 apart
+     - 5.4, and 2.16 over macros
+     - whole core; over macros it crosses their M4 supply bars
+     - stacked single V2 to V4 cuts on the rails, one V4 cut where a strap
+       crosses a macro bar
+   * - M6
+     - horizontal
+     - 0.288, 0.096 apart
+     - 10.8, and 2.16 over macros
+     - whole core and every macro
+     - V5, two cuts
+   * - M7
+     - vertical
+     - 0.544, 0.096 apart
+     - 21.6, and 4.32 over macros
+     - whole core and every macro
+     - V6 array at a 0.078 µm cut pitch, at {0.34 0.08} over macros
+   * - M8
+     - horizontal
+     - 1.6, 0.4 apart
+     - 10.8
+     - whole core
+     - V7 array
+   * - M9
+     - vertical
+     - 1.6, 0.4 apart
+     - 5.4
+     - whole core, supply pins
+     - V8 array at a 0.114 µm cut pitch
+
+The grid is sized from the path that each current takes to a bump. M8 and M9
+carry no signals, so they are as dense as their straps allow. M9 at 5.4 µm
+puts three straps of each net under every pad, which doubles the feed points
+(189 for VDD, 175 for VSS), and M8 at 10.8 µm reaches the top rows of the
+strip, which a 21.6 µm pitch left without M8 beside the macros. A macro's
+current must not cross the top of the core on M6 alone, so M6 and M7 straps
+are laid over every macro at 2.16 and 4.32 µm. A segment store then has
+thirteen M6 and two M7 straps per net, each M7 strap with V7 arrays to the
+M8 straps above. In the standard-cell area the largest drop is along the
+rails. With M5 every 10.8 µm, a row that ends at a macro's pin channel
+runs 9.6 µm from its last M2 to M5 stack, and the macro's clock buffers there
+pulled it down by 21.6 mV, so M5 is at 5.4 µm. M6 and M7 keep their pitch in
+the standard-cell area, since the design routes signals on M2 to M7: the
+straps take 7.0% of the M5 track length, 8.3% of M6 and 6.8% of M7.
+
+With the feed points above and the measured power per instance, OpenROAD's
+own analysis gives a worst drop of 12.7 mV (1.8%) on VDD and 13.6 mV (1.9%) on
+VSS, at the clock buffers of slices 3 and 4 at the top edge, and at most
+10.6 mV on a macro pin. Route-1's grid, measured the same way, gave 5.3% and
+4.6%, which its sign-off read as 5.1% and 4.4%.

@@ -29,8 +29,11 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Macro clock pins to their planned offsets
+# Macro clock pins to their planned offsets, and scan_clk's legs into the
+# short trees to core_clk's insertion
 source flow/skew_plan.tcl
+source flow/scan_legs.tcl
+balance_scan_legs
 apply_skew_plan
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $stages/reports/4_1_latency.rpt

@@ -52,12 +52,13 @@ proc skew_plan_compare {first second} {
   return [string compare [get_full_name $first] [get_full_name $second]]
 }
 
-# Arrival of the core_clk rise at the active edge of a clock pin, in ps, midway
-# between the early and the late path so that the derates cancel
-proc skew_plan_latency {pin scene} {
+# Arrival of a clock's rise at the active edge of a clock pin, or at any pin of
+# the tree, in ps, midway between the early and the late path so that the
+# derates cancel
+proc skew_plan_latency {pin scene {clock core_clk}} {
   get_property $pin arrival_max_rise
   set vertex [lindex [$pin vertices] 0]
-  set edge ""
+  set edge rise
   set edges [$vertex out_edge_iterator]
   while {[$edges has_next]} {
     set timing_edge [$edges next]
@@ -67,36 +68,34 @@ proc skew_plan_latency {pin scene} {
     }
   }
   $edges finish
-  if {$edge eq ""} {
-    error "[get_full_name $pin] clocks nothing"
-  }
   set times {}
   foreach side {min max} {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> path_scene] && $path_scene eq $scene} {
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_scene path_clock]
+          && $path_scene eq $scene && $path_clock eq $clock} {
         lappend times [$path arrival]
       }
     }
     $paths finish
   }
   if {![llength $times]} {
-    error "no propagated core_clk rise reaches [get_full_name $pin] at $scene"
+    error "no propagated $clock rise reaches [get_full_name $pin] at $scene"
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) * 0.5e12}]
 }
 
-proc skew_plan_flop_mean {scene} {
+proc skew_plan_flop_mean {scene {clock core_clk}} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set sum [expr {$sum + [skew_plan_latency $pin $scene]}]
+    set sum [expr {$sum + [skew_plan_latency $pin $scene $clock]}]
     incr count
   }
   if {!$count} {
-    error "no core_clk flops found"
+    error "no $clock flops found"
   }
   return [expr {$sum / $count}]
 }
@@ -122,6 +121,19 @@ proc skew_plan_table {title added} {
         [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]]
     }
   }
+}
+
+# Delay still needed at a pin to reach its planned offset, slow then fast
+proc skew_plan_needs {group pin means} {
+  set needs {}
+  foreach scene {slow fast} {
+    lappend needs [expr {[dict get $group $scene] - ([skew_plan_latency $pin $scene] - [dict get $means $scene])}]
+  }
+  return $needs
+}
+
+proc skew_plan_miss {needs} {
+  return [tcl::mathfunc::max {*}[lmap need $needs {expr {abs($need)}}]]
 }
 
 # Put back the net that a trial buffer split off
@@ -157,22 +169,22 @@ proc apply_skew_plan {} {
   }
   skew_plan_table "before delay insertion" {}
 
-  # Within 5 ps of the plan at the slow corner is close enough, since one
-  # buffer moves a macro clock pin by well over that.
-  set mean [skew_plan_flop_mean slow]
+  # Within 5 ps of the plan is close enough, since one buffer moves a macro
+  # clock pin by well over that. Buffers are chosen at both corners, because
+  # a size that lands at SS can be 15 ps off at FF.
+  set means [dict create slow [skew_plan_flop_mean slow] fast [skew_plan_flop_mean fast]]
   set added {}
   set late {}
   foreach group $skew_plan {
     foreach pin [skew_plan_pins $group] {
       set name [get_full_name $pin]
-      set latency [skew_plan_latency $pin slow]
-      set need [expr {[dict get $group slow] - ($latency - $mean)}]
-      if {$need < -5} {
-        lappend late [format "%s %.1f ps" $name [expr {-$need}]]
+      set needs [skew_plan_needs $group $pin $means]
+      if {[tcl::mathfunc::max {*}$needs] < -5} {
+        lappend late [format "%s %.1f ps" $name [expr {-[lindex $needs 0]}]]
         continue
       }
       set count 0
-      while {$need > 5 && $count < 8} {
+      while {[skew_plan_miss $needs] > 5 && [tcl::mathfunc::min {*}$needs] > 0 && $count < 8} {
         # The buffer goes on its driver's site, so legalising moves it little
         # and the wire to the pin stays as it was.
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
@@ -185,12 +197,13 @@ proc apply_skew_plan {} {
           -buffer_cell [lindex $skew_plan_buffers 0] -buffer_name skew_buffer -net_name skew_net \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
 
-        # Each buffer in turn, keeping the one that lands nearest the plan
+        # Each buffer in turn, keeping the one whose worse corner lands
+        # nearest the plan
         set best ""
-        set best_miss [expr {abs($need)}]
+        set best_miss [skew_plan_miss $needs]
         foreach master $masters {
           $buffer swapMaster $master
-          set miss [expr {abs($need - ([skew_plan_latency $pin slow] - $latency))}]
+          set miss [skew_plan_miss [skew_plan_needs $group $pin $means]]
           if {$miss < $best_miss} {
             set best $master
             set best_miss $miss
@@ -201,8 +214,7 @@ proc apply_skew_plan {} {
           break
         }
         $buffer swapMaster $best
-        set latency [skew_plan_latency $pin slow]
-        set need [expr {[dict get $group slow] - ($latency - $mean)}]
+        set needs [skew_plan_needs $group $pin $means]
         incr count
       }
       if {$count} {
@@ -222,6 +234,6 @@ proc apply_skew_plan {} {
   }
   puts "Skew plan: $total delay buffers added on [dict size $added] clock pins"
   foreach item $late {
-    puts "Skew plan: $item late at the slow corner, which only the tree can correct"
+    puts "Skew plan: $item late, which only the tree can correct"
   }
 }

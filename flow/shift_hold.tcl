@@ -1,0 +1,26 @@
+# Hold repair in shift, at both corners on the propagated clocks
+# In shift one clock drives all three trees, so paths between the domains are
+# timed there and nowhere else. The repair keeps shift setup, and the buffers
+# it adds on crossings sit on paths that func times only by a 1 ns max delay.
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_mode constraints/bte_shift.sdc
+unset_case_analysis [get_ports scan_enable]
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $stages/reports/4_3_shift_hold.rpt
+
+write_db $::env(STAGE_OUTPUT)
