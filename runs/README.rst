@@ -100,6 +100,17 @@ means the stage was not reached.
      - 
      - 20,955 after repair
      - `route-2 <route-2.rst>`_
+   * - ir-1
+     - e2140f6 (route-1's routed database)
+     - power grid rebuilt, static IR drop 1.81% (VDD) and 1.94% (VSS)
+       against 5.29% and 4.58% for route-1's grid, measured alike
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `ir-1 <ir-1.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
 holds the main figures of route-1 (bench, size, placement, routing, power and
