@@ -3,10 +3,12 @@ source flow/setup.tcl
 read_flow_constraints
 
 # Outline
-# Until RTL freeze the core is sized from the netlist as a 5:1 strip: the
-# cell area after scan (each DFFHQN counted as its SDFH) at 52%, plus every
-# macro with its halo and pin channel. Die and core edges fall on whole sites
-# (0.054 um) and rows (0.27 um), with the core 1.08 um inside the die.
+# The outline was sized at RTL freeze from the frozen netlist: the cell area
+# after scan (each DFFHQN counted as its SDFH) at 52%, plus every macro with
+# its halo and pin channel, as a 5:1 strip. It stays fixed from then on, and
+# the stage reports what the current netlist would have asked for. Die and
+# core edges fall on whole sites (0.054 um) and rows (0.27 um), with the core
+# 1.08 um inside the die.
 set channel 5.4
 set halo 1.08
 set cell_area 0.0
@@ -24,12 +26,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $width * $height}]
 }
-set core_area [expr {$cell_area / 0.52 + $keepout_area}]
-set core_height [expr {ceil(sqrt($core_area / 5) / 0.27) * 0.27}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set core_width 434.160
+set core_height 87.210
 set die_width [expr {$core_width + 2.16}]
 set die_height [expr {$core_height + 2.16}]
-puts [format "Outline: %.0f um2 of cells after scan, die %.3f by %.3f um" $cell_area $die_width $die_height]
+puts [format "Outline: die %.3f by %.3f um; %.0f um2 of cells after scan, %.1f%% of the core outside the macros' keepouts" \
+  $die_width $die_height $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height - $keepout_area)}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
