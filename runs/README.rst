@@ -100,6 +100,19 @@ means the stage was not reached.
      - 
      - 20,955 after repair
      - `route-2 <route-2.rst>`_
+   * - route-3
+     - ac08760 (route-2's placement)
+     - global route: setup repair at placement ahead of the hand trunk; scan
+       legs and hold repair in ``shift`` tried on its tree
+     - -166 at placement after repair (-379 before), -193 after the tree's
+       repair, -236 at global route
+     - -155 at placement, -130 after the tree's repair, -192 at global route
+     - +7.2 after repair with 4,154 hold buffers; ``shift`` -439 at FF, +9.6
+       after the scan legs and the ``shift`` repair
+     - 0
+     - 
+     - 21,055 at global route
+     - `route-3 <route-3.rst>`_
    * - ir-1
      - e2140f6 (route-1's routed database)
      - power grid rebuilt, static IR drop 1.81% (VDD) and 1.94% (VSS)
