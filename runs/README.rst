@@ -113,6 +113,17 @@ means the stage was not reached.
      - 
      - 21,055 at global route
      - `route-3 <route-3.rst>`_
+   * - synth-3
+     - 986cf67 with 4e0eb3b
+     - detailed placement with setup repair: ABC's area script (``ABC_AREA``
+       = 1) against the committed speed script
+     - -1.9 before repair, -2.9 after (speed script: -379 and -166)
+     - -0.002 after repair
+     - not run
+     - not run
+     - not run
+     - 24,098 after repair; 175,033 cells, over sign-off's size limit
+     - `synth-3 <synth-3.rst>`_
    * - ir-1
      - e2140f6 (route-1's routed database)
      - power grid rebuilt, static IR drop 1.81% (VDD) and 1.94% (VSS)
