@@ -239,3 +239,6 @@ signoff: $(STAGES)/6_1_final.gds signoff/bte.sources.toml
 picture: $(FINAL)
 	STAGE_INPUT=$< PICTURE=$(BUILD)/layout.ppm $(OPENROAD) scripts/layout_picture.tcl
 	convert $(BUILD)/layout.ppm doc/layout.png
+
+# Hand-off views for chip integration
+include flow/handoff.mk
