@@ -23,18 +23,35 @@ the runs that decided something in `runs/`.
 
 ## Status
 
-The whole design has been taken once to GDS (run route-1) and through the
-whole of `signoff run signoff/bte.toml`, in both modes at every corner. The
-verdict is **SIGNOFF FAIL**, so the design is **not signed off**: setup
-misses by 331 ps at SS, the stock clock tree misses its insertion and skew
-limits, IR drop is 5.1%, and the comparison of the final netlist with the RTL
-fails. Every miss is listed in `signoff/pending` with its figure, and
-`runs/route-1.rst` gives the diagnosis. The hand-built `core_clk` trunk that
-answers the clock misses is in the flow since commit cd39b2d. Run route-2
-took the frozen RTL through it: insertion 319 ps and skew 26 ps at SS, hold
-buffers down from 14,642 to 4,149, setup after repair -182 ps on logic
-paths, and global routing without overflow at -275 ps (runs/route-2.rst).
-Route-2 was not detail-routed in this session.
+The design is **not signed off**. The only whole `signoff run
+signoff/bte.toml` so far is run route-1's, whose verdict is **SIGNOFF FAIL**:
+setup misses by 331 ps at SS, the stock clock tree misses its insertion and
+skew limits, IR drop is 5.1%, and the comparison of the final netlist with
+the RTL fails. Every miss is listed in `signoff/pending` with its figure.
+No run since has been detail-routed, so the sign-off figures below are still
+route-1's.
+
+What the later runs settled, each in `runs/`:
+
+* **Logic, not the tree, holds setup back** (route-3). With timing repair at
+  placement ahead of the hand trunk, repair stops at -166 ps, spread over
+  every unit, and global routing reads -236 ps. The tree adds 20 to 40 ps.
+  The flow's ABC speed script maps adders as long chains: with ABC's area
+  script the same RTL meets the cycle at placement (-2.9 ps after repair),
+  but at 175,033 cells, over sign-off's size limit of 150,000 (synth-3).
+* **Hold in `shift`** is answered in the flow (commit b65699c): `scan_clk` is
+  delayed on the `hclk` and `steer_clk` mux legs to reach their flops with
+  `core_clk`'s, and a stage repairs hold in `shift`. On route-3's tree this
+  took `shift` hold from -439 to +9.6 ps at FF. The reset synchronisers'
+  clear is held off in `shift` (commit 986cf67), which removes their
+  removal check there.
+* **IR drop**: the grid now has M6 and M7 straps over the macros and a finer
+  M5, M8 and M9 mesh. OpenROAD's analysis of route-1's placement with the
+  bump feed points reads 1.81% and 1.94% (ir-1), against 5.29% and 4.58%
+  for the old grid measured alike. Sign-off has not yet read it.
+* **Final netlist against the RTL**: synthesis now maps register arrays to
+  flops before the memory passes, so that the flops keep their RTL names
+  (commit 4e0eb3b).
 
 A flat block has no hierarchy to time flat: sign-off times the one flat
 layout, with the macros by their Liberty views.
@@ -75,39 +92,41 @@ route-1's sign-off or from the project's own checks on its final database.
 
 ## Open items
 
-* **Clock tree.** Route-1 used the stock tree, whose latency balancing and
-  zig-zag register tree give 517 ps of insertion and 145 ps of skew
-  (runs/clock-1.rst). The hand trunk (`flow/clock_trunk.tcl`: a balanced
-  SLVT tree to 16 taps, clock gates cloned to the taps, macro clocks on a
-  spine of their own) meets insertion and skew at both corners on the
-  placement of route-2, but has not been routed. Its trunk level is about
-  25 ps over its budget because its wires are estimated as M5. The skew plan
-  misses by up to 17 ps at FF because its buffers are chosen at SS only.
-* **Setup.** With the stock tree, 150 ps of skew between the free and the
-  gated flops of a slice sits on the derotator paths, whose logic takes about
-  1.14 ns before repair. The loop filter and the monopulse scaling are the
-  other long paths. The route-1 sign-off's worst is the `demod_timestamp`
-  input into the beam unit (-331 ps), whose registers are placed in the
-  configuration region, far from the demodulator pins.
-* **Hold in `shift`.** The `hclk` and `steer_clk` trees are 300 to 400 ps
-  shorter than `core_clk`'s, and in `shift` all three carry `scan_clk`, so
-  capture paths between the domains (the AHB reset crossing) and the AHB
-  outputs miss hold by up to 365 ps. The flow repairs hold in `func` only.
-  The reset synchronisers' removal also fails in `shift` (-130 ps): the
-  specification holds their clear off in `shift`, and the RTL does not yet.
-* **IR drop.** The drop concentrates at the macros, whose grid is M5 straps
-  only. M6 and M7 straps over the macros are the next change to the grid.
+* **Setup (logic).** The committed mapping (ABC's speed script) leaves
+  every unit about 160 ps short after repair at placement (route-3). ABC's
+  area script closes it at placement but exceeds sign-off's size limit
+  (synth-3). Neither ORFS script passes the delay target to ABC, so the next
+  step is a mapping script of the project's own that recovers area up to the
+  target, judged at placement, with RTL stages rebalanced only where that
+  leaves a unit short. The `demod_` and `beam_` port registers are not yet
+  pinned next to their pins by the floorplan (route-1's worst path was
+  `demod_timestamp`).
+* **Clock tree.** The hand trunk meets insertion (319 ps) and skew (26 ps)
+  at SS on placement estimates and adds 20 to 40 ps to the worst paths,
+  mostly through local trees of unequal depth under the cloned gates
+  (route-3). It has not been detail-routed. The skew plan now chooses its
+  buffers at both corners; on route-3's tree, chosen at SS, the macro pins
+  were within 5 ps at SS and 14 to 17 ps early at FF.
+* **Hold in `shift`.** Answered in the flow on route-3's tree (scan legs and
+  a `shift` hold stage), not yet in a routed run. The scan legs leave about
+  30 ps at FF for the repair, which took 797 hold buffers.
+* **IR drop.** The new grid reads under 2% in OpenROAD's analysis (ir-1);
+  it has not been routed, and sign-off's `ir` check has not read it.
+* **ECO stage.** `flow/eco.tcl` (stage `5_3_eco`, between detailed routing
+  and fill) repairs slew, setup and hold on OpenRCX-extracted wires and
+  routes the changed nets again. On route-1's routed database its
+  extraction read -325 ps and -8.9 ps at FF, against sign-off's -331 and
+  -8.9 ps. It has not yet completed a run to its end.
 * **Slew.** The clock-mux selects were left unbuffered because `scan_mode`
   is a constant under the functional constraints. The repair after the tree
   and at global route now frees it and keeps a margin (commit a4e89c7, after
   route-1).
-* **Final netlist against the RTL.** Yosys names the flops of unpacked arrays
-  differently from the RTL's indices (for example the ranker's 8 by 8 `match`
-  comes out as `match[0][0..31]` and `match[1][0..31]`), so sign-off pairs
-  registers of multi-dimensional arrays under the wrong names and reports
-  2,476 unpaired or differing registers. Equivalence of the final netlist
-  with the synthesised one and gate simulation of every bench run both pass.
-  Route-1 also predates the loop filter change of the frozen RTL.
+* **Final netlist against the RTL.** With the array mapping of 4e0eb3b,
+  sign-off's `rtl` check passes every item on the placed database of the
+  current RTL (`signoff run --only rtl -D stage=3_4_detail_place`, a build of
+  commit 986cf67 with that mapping): 660 of 43,237 compare points, in the
+  derotators' Booth stages, rest on random cycles rather than a proof. The
+  routed database has not been judged, since no run since has been routed.
 * **Size.** 125,922 cells at synthesis against the planned 50,000 placed
   instances. The derotators are half of it: four real 16 by 12 products per
   lane and segment at one segment a cycle. Sign-off's size limit (1.5 times
