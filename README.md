@@ -75,11 +75,11 @@ route-1's sign-off or from the project's own checks on its final database.
 | pointing latency (`FIGURE pointing_latency_ns`) | at most 40 ns | 36.5 ns (33.4 to 36.5 over the `steer_clk` phase) | route-1 sign-off, bench `workload` and `phases_*` | met |
 | bench, gate simulation, coverage, mutants | pass | all pass: 12 runs, 24 gate runs, 97.9% of lines and 96.1% of branches, 27 of 30 and 19 of 20 mutants | route-1 sign-off | met |
 | equivalence, structure, crossings, LVS, DRC | pass | pass | route-1 sign-off | met |
-| final netlist against the RTL (`rtl`) | pass | 2,476 of 13,630 registers unpaired or differing, 2 macro inputs | route-1 sign-off | **missed** (see open items) |
+| final netlist against the RTL (`rtl`) | pass | 2,476 of 13,630 registers unpaired or differing, 2 macro inputs on route-1; every item passes on the placed database of the current RTL | route-1 sign-off; `--only rtl` on a 4e0eb3b build | **missed** on route-1, not yet judged routed |
 | cells | about 50,000 placed instances (plan estimate); at most 150,000 at synthesis (sign-off `size`) | 125,922 at synthesis, 145,712 placed standard cells | route-1 | plan estimate **missed**, sign-off size met |
 | utilisation at the start | 52% | 52% by construction of the outline | route-1 | met |
-| setup at SS, `func` | no negative slack | -331 ps, TNS -338 ns, 2,852 of 28,510 endpoints | route-1 sign-off | **missed** |
-| hold, all modes and corners | no negative slack | `func` -2.3 ps (SS), -8.9 ps (FF); `shift` -365 ps (SS) | route-1 sign-off | **missed** |
+| setup at SS, `func` | no negative slack | -331 ps, TNS -338 ns, 2,852 of 28,510 endpoints; -236 ps at global route with the trunk | route-1 sign-off; route-3 | **missed** |
+| hold, all modes and corners | no negative slack | `func` -2.3 ps (SS), -8.9 ps (FF); `shift` -365 ps (SS); on route-3's tree `func` +1.4 ps at global route, `shift` +9.6 ps at FF after the scan legs and the `shift` repair | route-1 sign-off; route-3 | **missed** on route-1 |
 | `core_clk` insertion delay | at most 350 ps | 517 ps at SS, 355 ps at FF (stock tree); 319 and 220 ps with the trunk, placement estimate | route-1 own check; route-2 tree | **missed** on route-1 |
 | flop skew outside the skew plan | at most 80 ps | 145 ps at SS, 124 ps at FF (stock tree); 26 and 20 ps with the trunk | route-1 own check; route-2 tree | **missed** on route-1 |
 | skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | 72 ps early to 22 ps late (stock tree); within 5 ps at SS and up to 17 ps off at FF with the trunk | route-1 own check; route-2 tree | **missed** |
@@ -87,7 +87,7 @@ route-1's sign-off or from the project's own checks on its final database.
 | SLVT share | at most 35% of cells | 18.1% | route-1 own check | met |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, mesh on M8 and M9 | route-1 sign-off `routing`, floorplan check | met |
 | slew, load and fanout | Liberty's and the SDC's limits | 72 pins over 320 ps at SS, 14 of them on the clock-mux selects | route-1 sign-off `electrical` | **missed** |
-| static IR drop | at most 2.5% per rail | 5.12% VDD, 4.41% VSS, worst at the segment store of slice 0 | route-1 sign-off `ir` | **missed** |
+| static IR drop | at most 2.5% per rail | 5.12% VDD, 4.41% VSS, worst at the segment store of slice 0; 1.81% and 1.94% with the new grid in OpenROAD's analysis | route-1 sign-off `ir`; ir-1 | **missed** on route-1 |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, every check run passes | CI | met |
 
 ## Open items
@@ -146,8 +146,14 @@ route-1's sign-off or from the project's own checks on its final database.
   branch, so a missing reset behind a condition can go unseen (removing
   `steer_valid`'s reset is not caught). A pass there does not cover
   gate-level power-up.
-* **Not built yet:** the hand-off views (LEF, Liberty, SPEF and SDC of the
-  block) and their `make` target.
+* **Hand-off views.** `make handoff` builds them from the final database and
+  reads each back; it has run only on route-1's routed database, where every
+  view passed and every damaged copy (`make handoff-cases`) failed. The kit
+  has one set of extraction rules, so the SS and FF SPEF share one RC. The
+  Liberty model carries one clock-to-output delay per port (the late one), so
+  a top-level hold check on the block's outputs with it is 7 to 33 ps
+  optimistic. The SPEF damage case was last run before two small changes to
+  its check. No release has been made, since the design is not signed off.
 * **CI time.** `.ci/run` took 34 minutes in a dry run on a clean clone of
   commit a83fff7 (CI=true, empty HOME), against an aim of 20, most of it
   synthesis and the flow through detailed placement. The own checks' bad
@@ -168,10 +174,12 @@ for the layout picture.
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks on the final database (four-state simulation, cells, clock at both corners, floorplan and scan, scan shift), then the whole `signoff run signoff/bte.toml` |
 | `make bench` | `signoff run signoff/bte.toml --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `clock`, `route`, `gds` | the implementation stages, each writing a database under `build/bte/` |
+| `make synth`, `floorplan`, `place`, `clock`, `route`, `gds` | the implementation stages, each writing a database under `build/bte/` (`clock` ends with the hold repair in `shift`) |
 | `make check-cases`, `make scan-cases` | the own checks on their bad inputs, each of which must fail |
 | `make cells` | cells by unit from a hierarchical synthesis |
 | `make picture` | `doc/layout.png` from the final database |
+| `make eco` | the ECO stage on the routed database (slew, setup and hold on extracted wires, then the changed nets routed again) |
+| `make handoff`, `make handoff-cases` | the hand-off views under `build/handoff/` with their read-back checks, and the damaged views that each check must fail |
 
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` holds everything that is built and is never committed.
