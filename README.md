@@ -78,6 +78,7 @@ route-1's sign-off or from the project's own checks on its final database.
 | final netlist against the RTL (`rtl`) | pass | 2,476 of 13,630 registers unpaired or differing, 2 macro inputs on route-1; every item passes on the placed database of the current RTL | route-1 sign-off; `--only rtl` on a 4e0eb3b build | **missed** on route-1, not yet judged routed |
 | cells | about 50,000 placed instances (plan estimate); at most 150,000 at synthesis (sign-off `size`) | 125,922 at synthesis, 145,712 placed standard cells | route-1 | plan estimate **missed**, sign-off size met |
 | utilisation at the start | 52% | 52% by construction of the outline | route-1 | met |
+| die area (sign-off goal `die_area_um2`) | at most 38,994 µm² | 38,681 µm² (435.456 by 88.830 µm); the flow now fixes the frozen 436.320 by 89.370 µm (38,994 µm²) | route-1; `flow/floorplan.tcl` | met on route-1 |
 | setup at SS, `func` | no negative slack | -331 ps, TNS -338 ns, 2,852 of 28,510 endpoints; -236 ps at global route with the trunk | route-1 sign-off; route-3 | **missed** |
 | hold, all modes and corners | no negative slack | `func` -2.3 ps (SS), -8.9 ps (FF); `shift` -365 ps (SS); on route-3's tree `func` +1.4 ps at global route, `shift` +9.6 ps at FF after the scan legs and the `shift` repair | route-1 sign-off; route-3 | **missed** on route-1 |
 | `core_clk` insertion delay | at most 350 ps | 517 ps at SS, 355 ps at FF (stock tree); 319 and 220 ps with the trunk, placement estimate | route-1 own check; route-2 tree | **missed** on route-1 |
