@@ -371,3 +371,91 @@ stand as open items of the sign-off.
      - The rows are cut around macros, halos and pin channels alike, and the
        specification now defines utilisation that way.
      - floorplan and scan check (utilisation at the start)
+
+Review of the shift mode, reset and power changes
+-------------------------------------------------
+
+The hold-off of the reset synchronisers in ``shift``, the skew plan at both
+corners, the scan legs with the hold repair in ``shift``, and the grid
+derived from the measured power changed the plan again. A reviewer who had
+only the requirements and the changed specification worked cases through
+those sections. X1 and X6 were faults of the text, now settled in the
+specification. The others stand open, each with the step that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - With the clear held off in ``shift``, a reset that starts in
+       ``shift`` takes effect only when ``scan_mode`` falls. Released one
+       10 ns vector later it lasts under the 16 ns minimum, and the
+       scanned-in crossing state (FIFO pointers, handshake flags) is never
+       cleared. A reset pin changing on the same edge as ``scan_mode`` can
+       give a runt clear.
+     - medium
+     - The specification requires each reset pin low before ``scan_mode``
+       falls and for its minimum length after it, and ``scan_mode`` never
+       changing on a reset pin's edge.
+     - open: no bench run leaves ``shift`` from a random state with each
+       reset at its minimum length
+   * - X2
+     - The hold repair in ``shift`` guards only ``shift`` setup, so buffers
+       after the core side's take mux on the AHB command copy, or on the
+       Gray pointers, lengthen ``func`` paths and the 1 ns crossing delays.
+     - medium
+     - Repair with ``func`` setup and the crossings' maximum delays as
+       limits, and time ``func`` again after the stage.
+     - open: global routing repairs ``func`` after the stage, but the stage
+       itself does not see ``func``
+   * - X3
+     - One buffer chain cannot match both corners: wire delay on the
+       ``core_clk`` leg does not scale with the cells, so the legs balanced
+       at SS leave the short trees early at FF (route-3: 34 and 27 ps). In
+       ``shift`` all flops share one clock, and the merged spread can pass
+       80 ps if the skew target is read for ``scan_clk``.
+     - medium
+     - A residual limit at both corners, with cells of two thresholds in
+       the chain, checked again after routing; the specification to say
+       whether the skew target covers ``scan_clk`` in ``shift``.
+     - open: the project's clock check measures ``core_clk`` only
+   * - X4
+     - The stated bump alignment is near the best case. With the array
+       12.5 µm off in y, one VDD row falls on the centre line and the other
+       two lie almost outside the core, so VDD is fed from one row and the
+       distribution drop roughly doubles.
+     - medium
+     - Run the IR analysis with the bump array shifted across one pitch in
+       x and y, or state the alignment as a condition of integration.
+     - open: ir-1 used the stated alignment only
+   * - X5
+     - The requirement's IR model takes 1.5 mW per SRAM, while ir-1 added
+       1.5 mW to the views' own macro power (39.4 mW for ten macros), so
+       the quoted drop is not the requirement's figure and the straps over
+       the macros were sized for about three times its current.
+     - low
+     - Report the drop with 1.5 mW per SRAM in place of the views' power,
+       and keep the view-based figure as a sensitivity.
+     - open: sign-off's ``ir`` check on the next routed run uses its own
+       power model
+   * - X6
+     - A 464 ps gap between the ``hclk`` and ``core_clk`` trees cannot
+       stand beside a ``core_clk`` insertion within 350 ps.
+     - low
+     - The figure is counted from the ``scan_clk`` pin and includes the
+       scan route to the ``core_clk`` mux; the specification now says so.
+     - specification, section on shift mode
+   * - X7
+     - The skew plan is applied at the tree stage only. Hold repair,
+       legalisation and routing move the spine's far pins by 5 to 10 ps,
+       which can put a pin outside its 15 ps window after routing.
+     - low
+     - Repeat the measure-and-pad step in the ECO stage on extracted wires,
+       or build the spine a few ps early so that padding can always close.
+     - open: the ECO stage does not yet apply the plan
+

@@ -543,7 +543,11 @@ own domain, whose output asserts at once and releases after two edges, and
 ordinary logic takes it through one more register per region. The
 synchronisers' clear is held off while ``scan_mode`` is 1, so that a reset
 pin cannot change them while ``scan_clk`` drives their tree. They stay off
-the chains, and in ``shift`` they have no recovery or removal check.
+the chains, and in ``shift`` they have no recovery or removal check. A
+reset pin must therefore be low before ``scan_mode`` falls and stay low for
+its minimum length after the fall, counted with the functional clocks
+running, and ``scan_mode`` never changes on the same edge as a reset pin. A
+reset asserted and released within ``shift`` has no effect.
 ``ahb_hresetn`` is released on an ``hclk`` edge, so the AHB front end uses it
 directly as a synchronous reset, timed as an ``hclk`` input. The address phase
 sampled on the first edge after it rises is therefore taken.
@@ -805,8 +809,11 @@ Shift mode
 
 In ``shift`` one clock drives all three trees, so the paths between the
 domains are timed there as ordinary same-clock paths. The ``hclk`` and
-``steer_clk`` trees are much shorter than ``core_clk``'s (route-3 measured
-464 and 263 ps short at SS), which would make every such path miss hold by
+``steer_clk`` trees are much shorter than ``core_clk``'s. Counted from the
+``scan_clk`` pin, through each mux and tree to the mean flop, route-3 found
+``scan_clk`` reaching the ``hclk`` flops 464 ps and the ``steer_clk`` flops
+263 ps before the ``core_clk`` flops at SS (of it about 80 ps of the scan
+route to the ``core_clk`` mux), which would make every such path miss hold by
 that much. The clock-tree stage therefore delays ``scan_clk`` on the test
 legs of the ``hclk`` and ``steer_clk`` muxes with SLVT buffers, chosen at both
 corners, until ``scan_clk`` reaches each tree's flops when it reaches the

@@ -16,8 +16,10 @@ of run route-1 (RTL of commit e2140f6).
 
 The design is specified in `doc/specification.rst` (behaviour, arithmetic,
 pipeline, clocks and resets, scan chains, floorplan and clocking, skew plan,
-power) and `doc/interface.rst` (ports, registers, address map, and the
-outcome wherever requests meet). The review findings and their tests are in
+power), `doc/interface.rst` (ports, registers, address map, and the
+outcome wherever requests meet) and `doc/integration.rst` (outline, pins,
+clocks, port budgets, test mode, power and hand-off views for the chip's
+top level). The review findings and their tests are in
 `doc/design_review.rst`, the verification plan in `doc/verification.rst`, and
 the runs that decided something in `runs/`.
 
