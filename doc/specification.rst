@@ -812,9 +812,9 @@ domains are timed there as ordinary same-clock paths. The ``hclk`` and
 ``steer_clk`` trees are much shorter than ``core_clk``'s. Counted from the
 ``scan_clk`` pin, through each mux and tree to the mean flop, route-3 found
 ``scan_clk`` reaching the ``hclk`` flops 464 ps and the ``steer_clk`` flops
-263 ps before the ``core_clk`` flops at SS (of it about 80 ps of the scan
-route to the ``core_clk`` mux), which would make every such path miss hold by
-that much. The clock-tree stage therefore delays ``scan_clk`` on the test
+263 ps before the ``core_clk`` flops at SS, which would make every such path
+miss hold by that much. The figure includes each leg's share of the
+``scan_clk`` route to its mux. The clock-tree stage therefore delays ``scan_clk`` on the test
 legs of the ``hclk`` and ``steer_clk`` muxes with SLVT buffers, chosen at both
 corners, until ``scan_clk`` reaches each tree's flops when it reaches the
 ``core_clk`` flops. The functional clocks do not pass these buffers. A stage
