@@ -117,8 +117,9 @@ means the stage was not reached.
      - 986cf67 with 4e0eb3b
      - detailed placement with setup repair: ABC's area script (``ABC_AREA``
        = 1) against the committed speed script
-     - -1.9 before repair, -2.9 after (speed script: -379 and -166)
-     - -0.002 after repair
+     - -1.9 before repair, -2.9 after (speed script: -379 and -166); in
+       the frozen outline at 64%, -8.3 before repair and +5.3 after
+     - -0.002 after repair; 0 in the frozen outline
      - not run
      - not run
      - not run

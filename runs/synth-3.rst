@@ -41,7 +41,31 @@ netlists identical bit for bit, with either script. A mapping that recovers
 area up to a delay target therefore needs a script of the project's own
 with that placeholder, which the flow's synthesis step does not yet take.
 
-The placement of the area-script netlist ran before the floorplan was tied
-to the frozen outline (commit 411041d), so its die was 479.952 by
-97.740 µm and its utilisation 53%. In the frozen outline the same cells
-would fill about 64% of the core outside the macros' keepouts (21,336 µm² after scan against 33,227 µm²), which is untested.
+The first placement of the area-script netlist ran before the floorplan was
+tied to the frozen outline (commit 411041d), so its die was 479.952 by
+97.740 µm and its utilisation 53%. It was placed again in the frozen outline
+(436.320 by 89.370 µm), where its 21,336 µm² of cells after scan fill 64.2%
+of the core outside the macros' keepouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS
+     - TNS
+   * - global placement (timing driven)
+     - +23.8 ps
+     - 0
+   * - slew and load repair
+     - -4.9 ps
+     - -8.3 ps
+   * - detailed placement
+     - -8.3 ps
+     - -45.5 ps
+   * - setup repair
+     - +5.3 ps
+     - 0
+
+So the logic fits the cycle in the frozen outline too, with cell area
+24,101 µm² after repair. Routability at 64% and the tree's 20 to 40 ps were
+not tried.

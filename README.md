@@ -39,8 +39,9 @@ What the later runs settled, each in `runs/`:
   placement ahead of the hand trunk, repair stops at -166 ps, spread over
   every unit, and global routing reads -236 ps. The tree adds 20 to 40 ps.
   The flow's ABC speed script maps adders as long chains: with ABC's area
-  script the same RTL meets the cycle at placement (-2.9 ps after repair),
-  but at 175,033 cells, over sign-off's size limit of 150,000 (synth-3).
+  script the same RTL meets the cycle at placement in the frozen outline
+  (+5.3 ps after repair, at 64% utilisation), but at 175,033 cells, over
+  sign-off's size limit of 150,000 (synth-3).
 * **Hold in `shift`** is answered in the flow (commit b65699c): `scan_clk` is
   delayed on the `hclk` and `steer_clk` mux legs to reach their flops with
   `core_clk`'s, and a stage repairs hold in `shift`. On route-3's tree this
@@ -157,8 +158,8 @@ route-1's sign-off or from the project's own checks on its final database.
   a top-level hold check on the block's outputs with it is 7 to 33 ps
   optimistic. The SPEF damage case was last run before two small changes to
   its check. No release has been made, since the design is not signed off.
-* **CI time.** `.ci/run` took 34 minutes in a dry run on a clean clone of
-  commit a83fff7 (CI=true, empty HOME), against an aim of 20, most of it
+* **CI time.** `.ci/run` took 30 minutes in a dry run on a clean clone of
+  commit 3477e9b (CI=true, empty HOME), against an aim of 20, most of it
   synthesis and the flow through detailed placement. The own checks' bad
   inputs (`make check-cases`, `make scan-cases`) are not in CI; each was run
   once and failed as it should.
