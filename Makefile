@@ -43,7 +43,7 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-SYNTH_INPUTS = $(RTL) $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES))) $(DESIGN_JSON) flow/config.mk flow/synth.sdc flow/synth_canonicalize.tcl
+SYNTH_INPUTS = $(RTL) $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES))) $(DESIGN_JSON) flow/config.mk flow/synth.sdc flow/synth_canonicalize.tcl flow/synth.tcl flow/abc_map.script
 $(eval $(call digest,$(STAGES)/1_synth.digest,$(SYNTH_INPUTS)))
 
 # The flow's own make decides by dates, so its results go first.

@@ -22,11 +22,12 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 
 # Synthesis
 # The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
-# arithmetic at 1 GHz, so adders go through the flow's ABC script instead.
+# arithmetic at 1 GHz, so adders go through ABC with the project's script.
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export SYNTH_SCRIPT = $(abspath flow/synth.tcl)
+export SYNTH_ABC_SCRIPT = $(abspath flow/abc_map.script)
 # The NCO's sine and cosine table (24 by 256) is a ROM that maps to gates.
 export SYNTH_MEMORY_MAX_BITS = 8192
 # Register arrays mapped to flops under their RTL names before the memory passes
