@@ -160,8 +160,8 @@ scan-sim: $(NETLIST)
 scan-sim-final: $(FINAL)
 	$(MAKE) scan-sim NETLIST=$(FINAL)
 
-# The chain check and the shift simulation on damaged copies, each of which
-# must fail
+# The chain check and the shift simulation on damaged copies, and an exit
+# from shift with scan_mode falling after the resets, each of which must fail
 scan-cases: $(CHECKED) $(STAGES)/2_3_scan.odb
 	STAGE_INPUT=$(CHECKED) $(OPENROAD) tests/cases/flow_checks/scan_damage.tcl
 	for case in chain_domain chain_synchroniser chain_lengths chain_open; do \
@@ -174,6 +174,10 @@ scan-cases: $(CHECKED) $(STAGES)/2_3_scan.odb
 		if python3 scripts/scan_shift_sim.py $(BUILD)/scan_sim_$$how.v --work $(BUILD)/scan_sim_$$how \
 			--threads $(THREADS); then echo "broken chain ($$how) passed the shift simulation, but must fail"; exit 1; fi; \
 	done
+	if python3 tests/cases/scan/exit_order.py $(CHECKED) --work $(BUILD)/scan_exit_late \
+		--threads $(THREADS) > $(BUILD)/scan_exit_late.log; then \
+		echo "scan_mode falling after the reset release passed the exit check, but must fail"; exit 1; fi
+	grep -E '^Scan exit: [1-9][0-9]* of [0-9]+ checked flops differ' $(BUILD)/scan_exit_late.log
 	@echo "scan cases: every damaged copy fails as it should"
 
 # Four-state simulation of the RTL after reset
@@ -188,7 +192,7 @@ clean-flow:
 # Function: lock, design, bench and mutants by signoff, and the model's own tests
 SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
 
-.PHONY: bench mutants test cases early ci picture signoff check-cells-final check-floorplan-final
+.PHONY: bench mutants test cases early ci ci-signoff ci-flow-checks picture signoff check-cells-final check-floorplan-final
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -208,8 +212,15 @@ early: $(CHECKED)
 
 # The test command of CI. Global placement goes without its timing-driven
 # mode here, since CI judges constraints, legality and supplies, not slack.
+# The sign-off groups and the flow share no files, so they run side by side,
+# the sign-off groups on four threads.
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) -j 2 --output-sync=target ci-signoff ci-flow-checks
+
+ci-signoff:
+	signoff run signoff/bte.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-flow-checks:
 	$(MAKE) test xprop
 	$(MAKE) ci-flow early check-cells scan-sim GPL_TIMING_DRIVEN=0
 

@@ -402,8 +402,14 @@ specification. The others stand open, each with the step that will cover it.
      - The specification requires each reset pin low before ``scan_mode``
        falls and for its minimum length after it, and ``scan_mode`` never
        changing on a reset pin's edge.
-     - open: no bench run leaves ``shift`` from a random state with each
-       reset at its minimum length
+     - the scan shift simulation's exit phase: from a random load, every
+       reset pin low before ``scan_mode`` falls and held its minimum length
+       after it, the 2,496 flops that the resets clear agree with a
+       long-reset exit (placed netlist of 384a57b, two seeds), and an exit
+       with ``scan_mode`` falling after the releases fails (298 differ).
+       Open: the three resets are asserted together, so a reset released
+       one cycle early is not caught, since each domain's partner reset
+       clears the crossing state too
    * - X2
      - The hold repair in ``shift`` guards only ``shift`` setup, so buffers
        after the core side's take mux on the AHB command copy, or on the

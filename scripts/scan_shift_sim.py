@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a known pattern through every scan chain of a bte_top netlist."""
+"""Shift a known pattern through every scan chain of a bte_top netlist, and leave shift through the resets."""
 
 import argparse
+import heapq
 import os
 import re
 import shutil
@@ -259,6 +260,401 @@ def shift_cone(netlist, chains, outputs, drivers):
     return [name for name in netlist.instances if name in kept]
 
 
+# Reset analysis
+# Each cell is evaluated on three values, coded as the pair (may be 0, may be
+# 1): 0 is 1, 1 is 2 and unknown is 3. Every flop starts unknown and takes its
+# next state until nothing changes, with scan_mode, scan_enable and the reset
+# pins low and every other input and macro output unknown. Evaluation only ever resolves unknowns, so
+# the result does not depend on the order, and the flops left at 0 or 1 are
+# those that the resets clear from any state.
+ZERO, ONE, UNKNOWN = 1, 2, 3
+LOGIC = {ZERO: "0", ONE: "1"}
+SEQUENTIAL = ("DFFH", "DFFL", "SDFH", "SDFL", "DFFASR", "DHL", "DLL", "ICG")
+CLOCK_BUFFERS = ("BUF", "HB", "INV", "CKINV")
+CLOCK_MUX = "AO22"
+
+
+def t_not(a):
+    return ((a & 1) << 1) | (a >> 1)
+
+
+def t_and(a, b):
+    return (a & b & 2) | ((a | b) & 1)
+
+
+def t_or(a, b):
+    return ((a | b) & 2) | (a & b & 1)
+
+
+def t_xor(a, b):
+    return UNKNOWN if UNKNOWN in (a, b) else ONE if a != b else ZERO
+
+
+def t_mux(select, one, zero):
+    return zero if select == ZERO else one if select == ONE else one | zero
+
+
+EXPRESSION = re.compile(r"\s*(1'[bh][01]|\w+|[~&|^()])")
+
+
+def translate(expression, module):
+    tokens = EXPRESSION.findall(expression)
+    if "".join(tokens) != expression.replace(" ", ""):
+        raise Failure(f"cell model {module}: cannot read '{expression}'")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def chain(operator, function, operand):
+        left = operand()
+        while peek() == operator:
+            take()
+            left = f"{function}({left}, {operand()})"
+        return left
+
+    def unary():
+        token = take()
+        if token == "~":
+            return f"t_not({unary()})"
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                raise Failure(f"cell model {module}: unbalanced '{expression}'")
+            return inner
+        if re.fullmatch(r"1'[bh][01]", token):
+            return "ONE" if token.endswith("1") else "ZERO"
+        if re.fullmatch(r"\w+", token):
+            return token
+        raise Failure(f"cell model {module}: unexpected '{token}' in '{expression}'")
+
+    def either():
+        return chain("|", "t_or", lambda: chain("^", "t_xor", lambda: chain("&", "t_and", unary)))
+
+    result = either()
+    if position != len(tokens):
+        raise Failure(f"cell model {module}: cannot read '{expression}'")
+    return result
+
+
+def read_functions(path):
+    functions = {}
+    helpers = {"t_not": t_not, "t_and": t_and, "t_or": t_or, "t_xor": t_xor, "ZERO": ZERO, "ONE": ONE}
+    for module, body in re.findall(r"^module (\S+)\(.*?\);(.*?)^endmodule", path.read_text(), re.S | re.M):
+        if "always" in body or module.startswith(SEQUENTIAL):
+            continue
+        inputs = re.findall(r"^\s*input (\w+);", body, re.M)
+        outputs = re.findall(r"^\s*output (\w+);", body, re.M)
+        assigns = {left: translate(right, module)
+                   for left, right in re.findall(r"^\s*assign (\w+) = (.*?);$", body, re.M)}
+        ordered = []
+        placed = set(inputs)
+        while len(ordered) < len(assigns):
+            ready = [left for left, right in assigns.items() if left not in placed
+                     and set(re.findall(r"\b(?!t_|ZERO\b|ONE\b)\w+", right)) <= placed]
+            if not ready:
+                raise Failure(f"cell model {module}: assignments form a loop")
+            ordered += ready
+            placed |= set(ready)
+        lines = [f"def cell({', '.join(inputs)}):"]
+        lines += [f"    {output} = {UNKNOWN}" for output in outputs if output not in assigns]
+        lines += [f"    {left} = {assigns[left]}" for left in ordered]
+        lines.append(f"    return ({''.join(output + ', ' for output in outputs)})")
+        scope = dict(helpers)
+        exec("\n".join(lines), scope)
+        functions[module] = (inputs, outputs, scope["cell"])
+    return functions
+
+
+class ResetModel:
+    def __init__(self, netlist, functions, outputs, drivers):
+        self.index = {"1'b0": 0, "1'b1": 1}
+        self.fixed = {0: ZERO, 1: ONE}
+        self.netlist = netlist
+        self.nodes = []
+        self.flops = []
+        driven = {}
+
+        def net(name):
+            if name not in self.index:
+                if re.fullmatch(r"\d*'[bhdo]\w+", name):
+                    raise Failure(f"netlist constant {name} is not a single bit")
+                self.index[name] = len(self.index)
+            return self.index[name]
+
+        for left, right in netlist.assigns.items():
+            driven[net(left)] = len(self.nodes)
+            self.nodes.append((None, [net(right)], [net(left)]))
+        for name, (master, pins) in netlist.instances.items():
+            if master.startswith(SEQUENTIAL):
+                if master.startswith("ICG"):
+                    continue
+                output = "QN" if "QN" in outputs.get(master, ()) else "Q"
+                data = {pin: net(pins[pin]) if pins.get(pin) else None
+                        for pin in ("D", "SI", "SE", "RESETN", "SETN")}
+                needed = ["D"] + (["SE", "SI"] if master.startswith("SDF") else [])
+                needed += ["RESETN", "SETN"] if master.startswith("DFFASR") else []
+                if any(data[pin] is None for pin in needed):
+                    raise Failure(f"flop {name} has an open {', '.join(pin for pin in needed if data[pin] is None)}")
+                root, gates = self.clock_source(name, pins.get("CLK", ""), drivers)
+                enables = [(net(netlist.instances[gate][1]["ENA"]), net(netlist.instances[gate][1]["SE"]))
+                           for gate in gates]
+                self.flops.append((name, master, output, data, enables, root,
+                                   net(pins[output]) if pins.get(output) else None))
+            elif master in functions:
+                inputs, cell_outputs, function = functions[master]
+                missing = [pin for pin in inputs if pin not in pins]
+                if missing and any(pins.get(pin) for pin in cell_outputs):
+                    raise Failure(f"{name} ({master}) has no connection on {', '.join(missing)}")
+                if missing:
+                    continue
+                node_outputs = [net(pins[pin]) if pins.get(pin) else None for pin in cell_outputs]
+                for output in node_outputs:
+                    if output is not None:
+                        driven[output] = len(self.nodes)
+                self.nodes.append((function, [net(pins[pin]) for pin in inputs], node_outputs))
+            elif master not in MACROS and any(pins.get(pin) for pin in outputs.get(master, ())):
+                raise Failure(f"no function for {name} ({master})")
+        self.size = len(self.index)
+
+        # Levels of the combinational nodes
+        self.level = [0] * len(self.nodes)
+        waiting = [0] * len(self.nodes)
+        self.fanout = [[] for _ in range(self.size)]
+        self.flop_fanout = [[] for _ in range(self.size)]
+        for number, (function, inputs, node_outputs) in enumerate(self.nodes):
+            for source in inputs:
+                self.fanout[source].append(number)
+                if source in driven:
+                    waiting[number] += 1
+        ready = [number for number in range(len(self.nodes)) if not waiting[number]]
+        self.order = []
+        while ready:
+            number = ready.pop()
+            self.order.append(number)
+            for output in self.nodes[number][2]:
+                if output is None:
+                    continue
+                for other in self.fanout[output]:
+                    self.level[other] = max(self.level[other], self.level[number] + 1)
+                    waiting[other] -= 1
+                    if not waiting[other]:
+                        ready.append(other)
+        if len(self.order) != len(self.nodes):
+            raise Failure(f"{len(self.nodes) - len(self.order)} cells lie on combinational loops")
+        self.order.sort(key=lambda number: self.level[number])
+        for number, (name, master, output, data, enables, root, out) in enumerate(self.flops):
+            for source in [pin for pin in data.values() if pin is not None] + [pin for pair in enables for pin in pair]:
+                self.flop_fanout[source].append(number)
+
+    def clock_source(self, flop, net, drivers):
+        gates = []
+        visited = set()
+        while True:
+            if net in visited or not net:
+                raise Failure(f"clock of {flop} cannot be traced")
+            visited.add(net)
+            if net in self.netlist.assigns:
+                net = self.netlist.assigns[net]
+                continue
+            if self.netlist.ports.get(net, ("",))[0] == "input":
+                return net, gates
+            if net not in drivers:
+                raise Failure(f"clock of {flop}: {net} has no driver")
+            name, master, pin = drivers[net]
+            pins = self.netlist.instances[name][1]
+            if master.startswith("ICG"):
+                gates.append(name)
+                net = pins.get("CLK", "")
+            elif master.startswith(CLOCK_BUFFERS):
+                net = pins.get("A", "")
+            elif master.startswith(CLOCK_MUX):
+                net = pins.get("A1", "")
+            else:
+                raise Failure(f"clock of {flop} passes {name} ({master})")
+
+    def next_state(self, flop, values):
+        name, master, output, data, enables, root, out = flop
+        current = values[out] if out is not None else UNKNOWN
+        if master.startswith(("SDFH", "SDFL")):
+            loaded = t_mux(values[data["SE"]], values[data["SI"]], values[data["D"]])
+        else:
+            loaded = values[data["D"]]
+        if output == "QN":
+            loaded = t_not(loaded)
+        enable = ONE
+        for gate_enable, test_enable in enables:
+            enable = t_and(enable, t_or(values[gate_enable], values[test_enable]))
+        clocked = t_mux(enable, loaded, current)
+        if master.startswith("DFFASR"):
+            clear, preset = values[data["RESETN"]], values[data["SETN"]]
+            if (clear, preset) == (ZERO, ONE):
+                return ONE if output == "QN" else ZERO
+            if (clear, preset) == (ONE, ZERO):
+                return ZERO if output == "QN" else ONE
+            if (clear, preset) != (ONE, ONE):
+                return UNKNOWN
+        return clocked
+
+    def solve(self, inputs):
+        values = [UNKNOWN] * self.size
+        for net, value in self.fixed.items():
+            values[net] = value
+        for name, value in inputs.items():
+            if name not in self.index:
+                raise Failure(f"input {name} reaches no cell")
+            values[self.index[name]] = value
+
+        def evaluate(number):
+            function, node_inputs, node_outputs = self.nodes[number]
+            results = (values[node_inputs[0]],) if function is None else function(*[values[source] for source in node_inputs])
+            changed = []
+            for output, result in zip(node_outputs, results):
+                if output is not None and values[output] != result:
+                    values[output] = result
+                    changed.append(output)
+            return changed
+
+        for number in self.order:
+            evaluate(number)
+        dirty = set(range(len(self.flops)))
+        while dirty:
+            pending = []
+            for number in sorted(dirty):
+                flop = self.flops[number]
+                state = self.next_state(flop, values)
+                out = flop[6]
+                if out is None or state == values[out]:
+                    continue
+                if state & ~values[out]:
+                    raise Failure(f"reset analysis: {flop[0]} left a resolved value")
+                values[out] = state
+                pending.append(out)
+            dirty = set()
+            nodes = []
+            for net in pending:
+                dirty.update(self.flop_fanout[net])
+                for number in self.fanout[net]:
+                    heapq.heappush(nodes, (self.level[number], number))
+            evaluated = set()
+            while nodes:
+                level, number = heapq.heappop(nodes)
+                if number in evaluated:
+                    continue
+                evaluated.add(number)
+                for output in evaluate(number):
+                    dirty.update(self.flop_fanout[output])
+                    for other in self.fanout[output]:
+                        heapq.heappush(nodes, (self.level[other], other))
+        return {flop[0]: values[flop[6]] if flop[6] is not None else self.next_state(flop, values)
+                for flop in self.flops}
+
+
+# Exit from shift
+# Times are in ns from a point at which the three functional clocks are all
+# low; their periods divide GRID, so each exit starts from the same phases.
+# Each reset pin is held for its minimum length after the fall of scan_mode,
+# as the specification gives it (Clocks, resets and modes, Resets). The
+# reference exit, from another random load, holds every reset REFERENCE_EXTRA
+# longer, and the flops that the resets clear must agree with it SETTLE after
+# the last release.
+# ahb_hresetn rises 2.25 ns after an hclk edge, past its 2.0 ns input budget.
+# Without cell delays that is the same as rising with the edge, and the length
+# stays exactly 12 ns.
+CLOCK_PERIODS = {"core_clk": 1.0, "hclk": 4.0, "steer_clk": 3.2}
+GRID = 16.0
+RESETS = {"core_rst_n": ("core_clk", 16.0), "steer_rst_n": ("steer_clk", 12.8), "ahb_hresetn": ("hclk", 12.0)}
+SYNCHRONISED = ("core_rst_n", "steer_rst_n")
+RESET_FALL = -4.25
+MODE_FALL = 0.25
+SETTLE = 32.0
+REFERENCE_EXTRA = 8 * GRID
+CONTROL_OUTPUTS = {"demod_handover_valid": 0, "steer_valid": 0, "ahb_hreadyout": 1, "ahb_hresp": 0}
+FUNCTIONAL = {"scan_mode": ZERO, "scan_enable": ZERO}
+
+
+def exit_schedule():
+    return {"mode_fall": MODE_FALL, **{reset: MODE_FALL + length for reset, (clock, length) in RESETS.items()}}
+
+
+def near_edge(moment, clock):
+    offset = moment % (CLOCK_PERIODS[clock] / 2)
+    return min(offset, CLOCK_PERIODS[clock] / 2 - offset) < 0.049
+
+
+def check_schedule(schedule):
+    mode_fall = schedule["mode_fall"]
+    for clock, period in CLOCK_PERIODS.items():
+        if near_edge(mode_fall, clock) or mode_fall % period > period / 2:
+            raise Failure(f"exit schedule: scan_mode falls at {mode_fall} ns while {clock} is not low")
+    for reset, (clock, length) in RESETS.items():
+        for what, moment in (("falls", RESET_FALL), ("rises", schedule[reset])):
+            if near_edge(moment, clock):
+                raise Failure(f"exit schedule: {reset} {what} at {moment} ns, on an edge of {clock}")
+            if abs(moment - mode_fall) < 0.049:
+                raise Failure(f"exit schedule: {reset} {what} with scan_mode")
+
+
+def write_exit_settings(path, netlist, results, chains, longest, checked, schedule, seed):
+    driven = set(CLOCK_PERIODS) | set(RESETS) | SCAN_PORTS
+    reference = {reset: moment + REFERENCE_EXTRA for reset, moment in exit_schedule().items() if reset != "mode_fall"}
+    lines = []
+    for name, (direction, width) in netlist.ports.items():
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"logic {vector}{name};")
+    lines.append("initial begin")
+    for name, (direction, width) in netlist.ports.items():
+        if direction == "input" and name not in driven:
+            lines.append(f"  {name} = '0;")
+    lines.append("end")
+    lines.append(f"localparam int CHAINS = {chains};")
+    lines.append(f"localparam int SHIFT_CYCLES = {longest + 8};")
+    lines.append(f"localparam int CHECKED = {len(checked)};")
+    lines.append(f"localparam int SEED = {seed};")
+    lines.append(f'localparam string RESULTS = "{results}/";')
+    lines.append(f"localparam realtime GRID = {GRID};")
+    for clock, period in CLOCK_PERIODS.items():
+        lines.append(f"localparam realtime {clock.upper()}_HALF = {period / 2};")
+    lines.append(f"localparam realtime RESET_FALL = {RESET_FALL};")
+    lines.append(f"localparam realtime MINIMUM_MODE_FALL = {schedule['mode_fall']};")
+    lines.append(f"localparam realtime REFERENCE_MODE_FALL = {MODE_FALL};")
+    for reset, short in (("core_rst_n", "CORE"), ("steer_rst_n", "STEER"), ("ahb_hresetn", "AHB")):
+        lines.append(f"localparam realtime MINIMUM_{short}_RELEASE = {schedule[reset]:.3f};")
+        lines.append(f"localparam realtime REFERENCE_{short}_RELEASE = {reference[reset]:.3f};")
+    lines.append(f"localparam realtime REFERENCE_IN_RESET = {min(reference.values()) - 0.1:.3f};")
+    lines.append(f"localparam realtime REFERENCE_EXTRA = {REFERENCE_EXTRA};")
+    lines.append(f"localparam realtime FINAL_SAMPLE = {max(exit_schedule().values()) + SETTLE:.3f};")
+    lines.append("logic checked_state [CHECKED];")
+    for number, (name, pin) in enumerate(checked):
+        separator = " " if name.startswith("\\") else ""
+        lines.append(f"assign checked_state[{number}] = dut.{name}{separator}.{pin};")
+    lines.append("task automatic show_outputs(input string run);")
+    for name, (direction, width) in netlist.ports.items():
+        if direction == "output" and name != "scan_out":
+            lines.append(f'  $display("output %s {name} %h", run, {name});')
+    lines.append("endtask")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_snapshot(path, count):
+    if not path.is_file():
+        raise Failure(f"the exit simulation wrote no {path.name}")
+    values = [line.strip() for line in path.read_text().splitlines()
+              if line.strip() and not line.startswith(("//", "@"))]
+    if len(values) != count or not set(values) <= {"0", "1"}:
+        raise Failure(f"{path.name}: {len(values)} values for {count} flops")
+    return values
+
+
+def unit_of(name):
+    name = name.lstrip("\\")
+    return name.split(".")[0] if "." in name else "(top)"
+
 def run(command, log, timeout):
     with open(log, "a") as stream:
         stream.write("$ " + " ".join(command) + "\n")
@@ -271,7 +667,114 @@ def run(command, log, timeout):
         raise Failure(f"{command[0]} failed with code {result.returncode} (see {log})")
 
 
-def main():
+def reset_analysis(netlist, work, outputs, drivers):
+    model = ResetModel(netlist, read_functions(work / "cells.v"), outputs, drivers)
+    cleared = {}
+    for case, pins in (("all", list(RESETS)), ("synchronised", list(SYNCHRONISED)),
+                       ("direct", [reset for reset in RESETS if reset not in SYNCHRONISED])):
+        values = model.solve({**FUNCTIONAL, **{pin: ZERO for pin in pins}})
+        cleared[case] = {name for name, value in values.items() if value != UNKNOWN}
+        if case == "all":
+            expected = {name: value for name, value in values.items() if value != UNKNOWN}
+    checked = [(flop[0], flop[2], flop[5]) for flop in model.flops if flop[0] in expected]
+    return model, cleared, expected, checked
+
+
+def exit_phase(arguments, netlist, source, work, log, outputs, drivers, traced, schedule):
+    check_schedule(schedule)
+    for port in list(RESETS) + list(CLOCK_PERIODS) + list(CONTROL_OUTPUTS):
+        if port not in netlist.ports:
+            raise Failure(f"{arguments.top} has no port {port}")
+    started = time.time()
+    model, cleared, expected, checked = reset_analysis(netlist, work, outputs, drivers)
+    if not checked:
+        raise Failure("the reset analysis found no flop that the resets clear")
+    analysed = time.time()
+
+    longest = max(len(chain["flops"]) for chain in traced.values())
+    write_exit_settings(work / "scan_exit_sim.svh", netlist, work, arguments.chains, longest,
+                        [(name, pin) for name, pin, root in checked], schedule, arguments.seed)
+    sources = [work / "cells.v", work / "gates.v", work / "macros.v", work / "empty.v", source, BENCH]
+    run(["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--top-module", "scan_exit_sim",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH",
+         "--x-initial", "unique", "+define+SCAN_EXIT", "--Mdir", str(work / "exit_obj"), f"-I{work}", "-CFLAGS", "-O0",
+         *map(str, sources)], log, arguments.timeout)
+    built = time.time()
+    run([str(work / "exit_obj" / "Vscan_exit_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
+        work / "exit_run.log", arguments.timeout)
+    ran = time.time()
+    report = (work / "exit_run.log").read_text()
+    if "exit done" not in report:
+        raise Failure(f"the exit simulation ended without its results (see {work / 'exit_run.log'})")
+
+    count = len(checked)
+    value = [LOGIC[expected[name]] for name, pin, root in checked]
+    shifted = read_snapshot(work / "minimum_shifted.mem", count)
+    in_reset = read_snapshot(work / "reference_in_reset.mem", count)
+    leaving = read_snapshot(work / "minimum.mem", count)
+    reference = read_snapshot(work / "reference.mem", count)
+    ports = {}
+    edges = {}
+    for line in report.splitlines():
+        if match := re.match(r"output (\w+) (\w+) ([0-9a-fA-F]+)$", line):
+            ports[match.group(1), match.group(2)] = int(match.group(3), 16)
+        elif match := re.match(r"edges (\w+) core_rst_n (\d+) steer_rst_n (\d+) ahb_hresetn (\d+)$", line):
+            edges[match.group(1)] = dict(zip(RESETS, map(int, match.groups()[1:])))
+    runs = ("minimum", "reference")
+    output_names = [name for name, (direction, width) in netlist.ports.items()
+                    if direction == "output" and name != "scan_out"]
+    if any((run_name, name) not in ports for run_name in runs for name in output_names) or set(edges) != set(runs):
+        raise Failure(f"the exit simulation did not show every output and edge count (see {work / 'exit_run.log'})")
+
+    # Judgement
+    needed = {reset: int(length / CLOCK_PERIODS[clock] + 1e-6) for reset, (clock, length) in RESETS.items()}
+    short_reference = [reset for reset in RESETS if edges["reference"][reset] < needed[reset]]
+    loaded = sum(shifted[number] != value[number] for number in range(count))
+    unsettled = [number for number in range(count) if in_reset[number] != value[number]]
+    differing = [number for number in range(count) if leaving[number] != reference[number]]
+    wrong_controls = [f"{name} {run_name} {ports[run_name, name]}" for name, level in CONTROL_OUTPUTS.items()
+                      for run_name in runs if ports[run_name, name] != level]
+    wrong_outputs = [name for name in output_names if ports["minimum", name] != ports["reference", name]]
+
+    # Report
+    print(f"Scan exit: scan_mode falls at {schedule['mode_fall']} ns, "
+          + ", ".join(f"{reset} rises at {schedule[reset]:.2f} ns after {edges['minimum'][reset]} "
+                      f"{RESETS[reset][0]} edges (minimum {RESETS[reset][1]} ns, {needed[reset]} edges)"
+                      for reset in RESETS)
+          + f"; the reference holds each {REFERENCE_EXTRA:.0f} ns longer")
+    print(f"Scan exit: {len(model.flops)} flops, {count} cleared with every reset pin low "
+          f"({len(cleared['synchronised'])} through the reset synchronisers alone, "
+          f"{len(cleared['direct'])} by {', '.join(reset for reset in RESETS if reset not in SYNCHRONISED)} alone)")
+    units = {}
+    for number, (name, pin, root) in enumerate(checked):
+        if root not in CLOCK_PERIODS:
+            raise Failure(f"{name} is clocked from {root}, not a functional clock")
+        entry = units.setdefault(unit_of(name), {clock: 0 for clock in CLOCK_PERIODS} | {"differ": 0})
+        entry[root] += 1
+        entry["differ"] += leaving[number] != reference[number]
+    print(f"{'unit':<16} " + " ".join(f"{clock:>9}" for clock in CLOCK_PERIODS) + f" {'differ':>7}")
+    for unit, entry in sorted(units.items()):
+        print(f"{unit:<16} " + " ".join(f"{entry[clock]:>9}" for clock in CLOCK_PERIODS) + f" {entry['differ']:>7}")
+    print(f"Scan exit: {loaded} of {count} checked flops loaded away from their reset value by the shift")
+    print(f"Scan exit: reference before release: {len(unsettled)} of {count} not at the analysed reset value"
+          + (f", {', '.join(short_reference)} held too short" if short_reference else ""))
+    print(f"Scan exit: {len(differing)} of {count} checked flops differ from the reference {SETTLE:.0f} ns after "
+          f"the last release, {len(wrong_outputs)} outputs differ, {len(wrong_controls)} control outputs off "
+          f"their reset value ({', '.join(f'{name} {level}' for name, level in CONTROL_OUTPUTS.items())})")
+    for number in (unsettled + differing)[:12]:
+        name, pin, root = checked[number]
+        print(f"  {name.lstrip(chr(92))} {pin}: {value[number]} in reset, reference before release "
+              f"{in_reset[number]}, after release minimum {leaving[number]} and reference {reference[number]}")
+    for line in wrong_controls + [f"{name} minimum {ports['minimum', name]:x} reference {ports['reference', name]:x}"
+                                  for name in wrong_outputs]:
+        print(f"  {line}")
+    print(f"Scan exit: analysis {analysed - started:.0f} s, build {built - analysed:.0f} s, "
+          f"simulation {ran - built:.0f} s")
+    return (loaded > 0 and not short_reference and not unsettled and not differing
+            and not wrong_controls and not wrong_outputs)
+
+
+def main(argv=None, schedule=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, help="Verilog netlist, or a database to write one from")
     parser.add_argument("--work", type=Path, default=REPOSITORY / "build" / "scan_sim")
@@ -279,13 +782,13 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--bits", type=int, default=256, help="bits compared at each scan_out")
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random loads of the exit simulation")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each of build and run")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
     started = time.time()
     work = arguments.work.resolve()
     log = work / "scan_shift_sim.log"
-
     try:
         if not arguments.netlist.is_file():
             raise Failure(f"no netlist at {arguments.netlist}")
@@ -389,8 +892,20 @@ def main():
     print(f"Scan shift: {cells} of {len(netlist.instances)} cells simulated, models and build {built - started:.0f} s, "
           f"simulation {ran - built:.0f} s")
     good = passed == arguments.chains and not off_chain and not repeated and not doubled
-    print("SCAN SHIFT PASS" if good else "SCAN SHIFT FAIL")
-    return 0 if good else 1
+
+    # The exit loads its random states through the chains, so it runs only when they shift
+    left = False
+    if not good:
+        print("Scan exit: not run, since the chains do not shift")
+    else:
+        try:
+            left = exit_phase(arguments, netlist, source, work, log, outputs, drivers, traced,
+                              schedule or exit_schedule())
+        except Failure as problem:
+            print(f"Scan exit: {problem}")
+    print("SCAN EXIT PASS" if left else "SCAN EXIT FAIL")
+    print("SCAN SHIFT PASS" if good and left else "SCAN SHIFT FAIL")
+    return 0 if good and left else 1
 
 
 if __name__ == "__main__":
