@@ -243,7 +243,7 @@ signoff: $(STAGES)/6_1_final.gds signoff/bte.sources.toml
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/bte.toml -j $(THREADS) --out $(BUILD)/signoff/bte || status=1; \
+	signoff run signoff/bte.toml -j $(THREADS) --record --out $(BUILD)/signoff/bte || status=1; \
 	exit $$status
 
 # Layout picture for the README, generated from the final database
