@@ -62,6 +62,7 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 # Implementation stages, each restartable from the database before it
 # Scripts that a stage sources besides its own
 STAGE_EXTRA_4_1_clock_tree = flow/clock_trunk.tcl flow/skew_plan.tcl flow/scan_legs.tcl
+STAGE_EXTRA_5_3_eco = flow/skew_plan.tcl flow/skew_trim.tcl
 
 # Arguments: stage, input file, script, digest of the input's own step
 define stage

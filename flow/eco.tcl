@@ -23,6 +23,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Skew plan on the extracted clock wires
+source flow/skew_trim.tcl
+trim_skew_plan
+
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 5 -cap_margin 5
