@@ -23,6 +23,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Port nets stay as routed
+# When the ECO routed its changed nets again, the router crashed on a
+# connectivity break in the net of input port ahb_hwdata[22], which has a
+# hold buffer at its pin, so repair leaves the ports' nets as routed.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
 # Skew plan on the extracted clock wires
 source flow/skew_trim.tcl
 trim_skew_plan
@@ -33,6 +46,9 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 3 -allow_setup_violations
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # Only new and resized cells move: the others are locked while the placement
 # is made legal, and released after it.
