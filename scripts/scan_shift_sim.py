@@ -110,6 +110,17 @@ class Netlist:
     def write(self, path, names, ties):
         used = {token for name in names for net in self.instances[name][1].values() for token in net.split()}
         used |= {token for left, right in self.assigns.items() for token in (left + " " + right).split()}
+
+        # The clock trunk names each buffer after the net it drives, which
+        # Verilator refuses, so such a buffer is renamed. A register is never
+        # renamed, since the benches find registers by name.
+        wires = {token for words in self.declarations for token in words[1:]}
+        renamed = {}
+        for name in names:
+            if name in wires:
+                if self.instances[name][0].startswith(("DFF", "SDF", "DHL", "DLL")):
+                    raise Failure(f"register {name} has the name of a net")
+                renamed[name] = name + "_cell"
         with open(path, "w") as stream:
             stream.write(" ".join(self.header) + " ;\n")
             for words in self.declarations:
@@ -124,7 +135,7 @@ class Netlist:
                     if (master[:3], pin) in ties:
                         net = "1'b0"
                     connections.append(f".{pin}({net} )")
-                stream.write(f"  {master} {name} ({', '.join(connections)});\n")
+                stream.write(f"  {master} {renamed.get(name, name)} ({', '.join(connections)});\n")
             stream.write("endmodule\n")
 
 
@@ -694,7 +705,9 @@ def exit_phase(arguments, netlist, source, work, log, outputs, drivers, traced, 
     longest = max(len(chain["flops"]) for chain in traced.values())
     write_exit_settings(work / "scan_exit_sim.svh", netlist, work, arguments.chains, longest,
                         [(name, pin) for name, pin, root in checked], schedule, arguments.seed)
-    sources = [work / "cells.v", work / "gates.v", work / "macros.v", work / "empty.v", source, BENCH]
+    simulated = work / "exit_netlist.v"
+    netlist.write(simulated, list(netlist.instances), set())
+    sources = [work / "cells.v", work / "gates.v", work / "macros.v", work / "empty.v", simulated, BENCH]
     run(["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--top-module", "scan_exit_sim",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH",
          "--x-initial", "unique", "+define+SCAN_EXIT", "--Mdir", str(work / "exit_obj"), f"-I{work}", "-CFLAGS", "-O0",
