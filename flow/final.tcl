@@ -13,6 +13,17 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Nets named after an instance
+# The trunk names each of its buffers after the net it drives. Yosys and
+# Verilator refuse such a netlist, and sign-off's SPEF then leaves those nets
+# without parasitics, so each such net gets a suffix here.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
 set physical {}

@@ -72,6 +72,12 @@ proc balance_scan_legs {} {
         break
       }
       $buffer swapMaster $best
+
+      # A later global_connect skips cells under dont_touch, so the supply
+      # pins are joined here first.
+      foreach {pin net} {VDD VDD VSS VSS} {
+        [$buffer findITerm $pin] connect [[ord::get_db_block] findNet $net]
+      }
       $buffer setDoNotTouch 1
       set needs [scan_leg_needs $mux $clock $targets]
       incr count
