@@ -429,7 +429,11 @@ specification. The others stand open, each with the step that will cover it.
      - A residual limit at both corners, with cells of two thresholds in
        the chain, checked again after routing; the specification to say
        whether the skew target covers ``scan_clk`` in ``shift``.
-     - open: the project's clock check measures ``core_clk`` only
+     - partly: with the legs' buffers chosen at both corners, route-4's
+       tree leaves the ``hclk`` leg 8.1 ps long at SS and 1.6 ps short at
+       FF, the ``steer_clk`` leg 4.1 ps long and 1.0 ps short (placement
+       estimates). Open: the project's clock check measures ``core_clk``
+       only, and no limit is written for ``scan_clk``
    * - X4
      - The stated bump alignment is near the best case. With the array
        12.5 µm off in y, one VDD row falls on the centre line and the other
@@ -463,5 +467,11 @@ specification. The others stand open, each with the step that will cover it.
      - low
      - Repeat the measure-and-pad step in the ECO stage on extracted wires,
        or build the spine a few ps early so that padding can always close.
-     - open: the ECO stage does not yet apply the plan
+     - the ECO stage trims the plan on the extracted clock wires (commit
+       80d471d): route-4's global routes left slice 3's macro clock pins
+       19.9 ps early at FF, and the trim, tried on those estimates, took
+       the worst pin to 14.4 ps. On route-4's extracted wires the pins
+       were up to 40.6 ps off and the trim took all of them within 8.2 ps,
+       but the ECO stage's routing did not complete, so the final database
+       still misses (22.3 ps at SS, 19.9 ps at FF). Open
 

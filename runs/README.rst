@@ -125,6 +125,30 @@ means the stage was not reached.
      - not run
      - 24,098 after repair; 175,033 cells, over sign-off's size limit
      - `synth-3 <synth-3.rst>`_
+   * - synth-4
+     - 986cf67 with 4e0eb3b
+     - synthesis: ABC scripts compared on one netlist, timed without wires
+       after slew repair
+     - +297 without wires (speed script +61, area script +315)
+     -
+     -
+     -
+     -
+     - 19,573; 147,940 cells by sign-off's ``size``
+     - `synth-4 <synth-4.rst>`_
+   * - route-4
+     - 80d471d
+     - routed and filled; ECO stage not completed; sign-off by hand on the
+       routed database
+     - +4.9 at placement, -161.7 after the tree, 0.0 at global route, +15.7
+       on extracted wires
+     - 0
+     - ``func`` -2.4 on extracted wires; ``shift`` +10.0 after its repair
+       (placement estimate)
+     - 0
+     - 0
+     - 21,587 at global route
+     - `route-4 <route-4.rst>`_
    * - ir-1
      - e2140f6 (route-1's routed database)
      - power grid rebuilt, static IR drop 1.81% (VDD) and 1.94% (VSS)
