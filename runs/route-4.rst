@@ -231,8 +231,10 @@ The worst paths of each mode and corner are in ``route-4-paths.txt``
 (excerpt of sign-off's reports). The macro-input paths were not pulled
 out separately.
 
-When this record was written the second run had not yet finished ``power``,
-``ir``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``routing`` and
-``goals``. In the first run ``clocks``, ``constrained``, ``exceptions``,
-``sdc``, ``routing`` and ``goals`` passed, with the trunk's nets unextracted;
-``power`` and ``ir`` have not been read on route-4 at all.
+Later in the second run ``power``, ``clocks`` (port-register skew),
+``constrained``, ``exceptions``, ``sdc`` and ``macros`` passed. ``ir`` could
+not run: ``the current of scan_leg_buffer9583, scan_leg_buffer9584,
+scan_leg_buffer9585 and 42 more cannot be counted, since their supply pins
+are on no supply net``, the same fault as ``grid``'s. So the new grid's IR
+drop has still not been read by sign-off. ``routing`` and ``goals`` had not
+reported when this record was written; both passed in the first run.

@@ -58,7 +58,7 @@ utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
 | pointing update interval | at most 1,024 cycles | 1,024 | route-4 sign-off | met |
 | pointing latency | at most 40 ns | 36.5 ns | route-4 sign-off | met |
 | bench, gate simulation, coverage, mutants | pass | 12 runs and 24 gate runs pass, coverage passes, 27 of 30 mutants caught (the 3 survivors below) | route-4 sign-off | met |
-| equivalence, structure, crossings, `rtl` | pass | pass (crossings with `read_pointer[3]` listed, commit a9ab36b) | route-4 sign-off, second run | met |
+| power (`power`), equivalence, structure, crossings, `rtl` | pass | pass (crossings with `read_pointer[3]` listed, commit a9ab36b) | route-4 sign-off, second run | met |
 | cells at synthesis (sign-off `size`) | at most 150,000 | 147,940 | route-4 | met, 2,060 to spare |
 | die area (goal `die_area_um2`) | at most 38,994 µm² | 38,994 µm² | route-4 | met |
 | utilisation | 52% at the start | 55% placed, 57% after the tree | route-4 | met |
@@ -67,11 +67,11 @@ utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
 | `core_clk` insertion | at most 350 ps | 336.4 ps at SS, 238.1 ps at FF (global-route estimate) | route-4 own check | met at global route |
 | flop skew outside the plan | at most 80 ps | 32.8 ps at SS, 27.5 ps at FF (global-route estimate) | route-4 own check | met at global route |
 | skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | final database: 22.3 ps off at SS and 19.9 at FF; the ECO's trim took every pin within 8.2 ps on extracted wires, but the ECO did not finish | route-4 own check | **missed** |
-| port-register skew (sign-off `clocks`) | sign-off's limits | every item passes in the first run, whose trunk nets had no parasitics; the second run had not finished this check when this was written | route-4 sign-off, first run | met there, pending row kept until a run with the trunk's parasitics |
+| port-register skew (sign-off `clocks`) | sign-off's limits | every item passes | route-4 sign-off, second run | met |
 | hold buffers | at most 8% of cell area | 1.97% (5,086 buffers) at global route | route-4 own check | met |
 | SLVT share | at most 35% of cells | 24.4% | route-4 own check | met |
 | slew, load and fanout (`electrical`) | Liberty's and the SDC's limits | every item passes | route-4 sign-off (both runs) | met |
-| static IR drop | at most 2.5% per rail | not read: the first run could not read the netlist, and the second had not reached `power` and `ir` when this was written; 1.81% and 1.94% in OpenROAD's analysis of the new grid on route-1's placement (ir-1) | route-4 sign-off | **not judged** |
+| static IR drop | at most 2.5% per rail | not read: sign-off's `ir` check could not count the current of the 45 scan-leg buffers whose supply pins were on no net (fixed in 43e61c1); 1.81% and 1.94% in OpenROAD's analysis of the new grid on route-1's placement (ir-1) | route-4 sign-off, second run | **not judged** |
 | DRC, LVS, routing | pass | pass; no routing violation after detailed routing | route-4 sign-off | met |
 | supply pins (`grid`) | every pin on its net | 90 pins of the scan-leg buffers on no net | route-4 sign-off | **missed**, fixed in 43e61c1 for the next run |
 | scan shift simulation | every chain shifts, and leaving `shift` clears the crossing state | 16 chains pass, 0 of 2,489 reset-cleared flops differ | route-4 own check (after commit a4049c0) | met |
