@@ -814,12 +814,19 @@ domains are timed there as ordinary same-clock paths. The ``hclk`` and
 ``scan_clk`` reaching the ``hclk`` flops 464 ps and the ``steer_clk`` flops
 263 ps before the ``core_clk`` flops at SS, which would make every such path
 miss hold by that much. The figure includes each leg's share of the
-``scan_clk`` route to its mux. The clock-tree stage therefore delays ``scan_clk`` on the test
-legs of the ``hclk`` and ``steer_clk`` muxes with SLVT buffers, chosen at both
-corners, until ``scan_clk`` reaches each tree's flops when it reaches the
-``core_clk`` flops. The functional clocks do not pass these buffers. A stage
-after the repair of the tree then repairs hold in ``shift`` at both corners,
-keeping ``shift`` setup. No path between the domains is false in ``shift``.
+``scan_clk`` route to its mux. The clock-tree stage therefore delays
+``scan_clk`` on the test leg of each mux whose tree it reaches early with
+SLVT buffers, chosen at both corners, until ``scan_clk`` reaches each
+tree's flops when it reaches the latest tree's flops (in practice the
+``hclk`` and ``steer_clk`` legs, against ``core_clk``). It does so after
+slew repair, since a repair buffer on the ``scan_clk`` wire to one mux moves
+that leg alone (route-4: 250 ps), and from then on the ``scan_clk`` nets up
+to the muxes take no repair buffer. The functional clocks do not pass these
+buffers. A stage after the repair of the tree then repairs hold in
+``shift`` at both corners, keeping ``shift`` setup. On the routed database
+the ECO stage balances the legs again on extracted wires, and a second ECO
+round repairs hold in ``shift`` on them. No path between the domains is
+false in ``shift``.
 
 Power
 -----

@@ -29,8 +29,17 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Macro clock pins to their planned offsets, and scan_clk's legs into the
-# short trees to core_clk's insertion
+# Slew and load repair, which the repair stage after the tree ran first until
+# route-4. scan_mode is constant under the functional constraints, so repair
+# would skip the clock-mux selects that it drives: they are freed here. It
+# buffers long wires, the scan_clk wires to the clock muxes among them, so
+# it runs before the scan legs are balanced against those wires.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+
+# scan_clk's legs into the short trees to the longest tree's insertion, then
+# the macro clock pins to their planned offsets
 source flow/skew_plan.tcl
 source flow/scan_legs.tcl
 balance_scan_legs

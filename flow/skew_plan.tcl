@@ -137,7 +137,7 @@ proc skew_plan_miss {needs} {
 }
 
 # Put back the net that a trial buffer split off
-proc skew_plan_undo {buffer pin} {
+proc skew_plan_undo {buffer pin {extracted 0}} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   set load [sta::sta_to_db_pin $pin]
@@ -147,8 +147,10 @@ proc skew_plan_undo {buffer pin} {
   odb::dbNet_destroy $output
 
   # The resizer keeps the wires it estimated for the shortened net, so the
-  # rejoined one is estimated again.
-  estimate_parasitics -placement
+  # rejoined one is estimated again, unless the wires are extracted ones.
+  if {!$extracted} {
+    estimate_parasitics -placement
+  }
 }
 
 # Delay each planned pin that is early at the slow corner by buffers on its

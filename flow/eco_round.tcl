@@ -1,0 +1,87 @@
+# One ECO round on a routed database: repairs on extracted parasitics, the
+# changed nets routed again incrementally
+
+# Extracted wires at both corners, from a session of its own (flow/extract.tcl)
+proc eco_read_parasitics {spef} {
+  set ::env(SPEF_OUTPUT) $spef
+  exec openroad -no_init -exit -threads $::env(THREADS) -log [file rootname $spef].log flow/extract.tcl
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# Runs the repair script, then legalises and routes what it changed. A round
+# that changes no cell leaves the routing as it is.
+proc eco_round {name repairs} {
+  set block [ord::get_db_block]
+  set before [eco_cells]
+  global_route -start_incremental
+  uplevel #0 $repairs
+
+  # Only new and resized cells move: the others are locked while the
+  # placement is made legal, and released after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name]
+        && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net on a new, resized or moved cell go, and are routed
+  # again
+  set after [eco_cells]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [dict get $after $inst_name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  foreach inst_name [dict keys $before] {
+    if {![dict exists $after $inst_name]} {
+      incr removed
+    }
+  }
+  puts "ECO $name: [dict size $touched] nets to route again, $removed cells removed"
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::stages/reports/${name}_congestion.rpt
+  if {[dict size $touched] || $removed} {
+    detailed_route -output_drc $::stages/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  } else {
+    puts "ECO $name: no cell changed, so the routing stays as it is"
+  }
+  check_antennas
+  global_connect
+}
