@@ -475,3 +475,69 @@ specification. The others stand open, each with the step that will cover it.
        but the ECO stage's routing did not complete, so the final database
        still misses (22.3 ps at SS, 19.9 ps at FF). Open
 
+Review of the scan legs after slew repair and the two ECO rounds
+----------------------------------------------------------------
+
+Route-4 showed that slew repair after the tree moved one scan leg by
+250 ps, and that its ECO could not route. The legs are now balanced after
+slew repair against the latest tree and then held, the ECO balances them
+again on extracted wires, and a second ECO round repairs hold in
+``shift``. A reviewer who had only the requirements and the changed
+specification worked cases through the section on shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The ECO balances the legs, which means buffers on nets that are
+       closed to repair. If their hold is lifted for the whole ECO, its own
+       slew repair can buffer them again, as in route-4. A routing detour
+       on the long ``steer_clk`` branch would also give a slew miss that no
+       stage may repair.
+     - medium
+     - Lift the hold for the leg step alone and restore it before any
+       repair, and judge the legs' slew on extracted wires.
+     - the flow does the first (``balance_scan_legs`` releases and holds
+       the nets itself), and the specification now says so. The legs'
+       slew after routing is judged only by sign-off's ``electrical``
+       check on the final database
+   * - Y2
+     - One chain cannot balance both corners when part of the gap is wire.
+       With 100 ps of the 464 ps ``hclk`` gap in wire, legs sized for SS
+       leave the ``hclk`` flops 42 ps early at FF, and the best compromise
+       still misses by about 27 ps at each corner in opposite directions,
+       so a loop that waits for both corners to land will not converge.
+     - medium
+     - Choose each buffer by the corner that lands worse, as the skew plan
+       does, and leave the residual to the hold repair in ``shift``.
+     - the leg step already chooses so and stops when no size brings the
+       leg nearer, and the specification now states the residual. The
+       project's clock check does not report the legs (see X3)
+   * - Y3
+     - Even a perfect balance leaves crossings short of hold in ``shift``.
+       Launch and capture share only the ``scan_clk`` pin, so the 5% OCV
+       derate applies to about 590 ps on each side, and a crossing's flop
+       can sit 40 ps from its tree's mean. A crossing can need about
+       110 ps of data delay at SS.
+     - low
+     - Count it in the hold-buffer estimate, or take the short trees' test
+       clocks from ``core_clk`` taps so that most of the path is common.
+     - the hold repair in ``shift`` absorbs it, and the hold-buffer share
+       is reported for every routed run. Taking the test clocks from taps
+       is not done
+   * - Y4
+     - The second ECO round adds hold buffers in ``shift`` beside 1 GHz
+       paths, and no stage times ``func`` after it.
+     - medium
+     - Time ``func`` at both corners on wires extracted after the last
+       round.
+     - sign-off's timing in ``func`` at SS and FF on the final database,
+       which is part of ``make signoff``. The flow itself does not
+       check it after the round
+

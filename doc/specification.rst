@@ -824,8 +824,11 @@ that leg alone (route-4: 250 ps), and from then on the ``scan_clk`` nets up
 to the muxes take no repair buffer. The functional clocks do not pass these
 buffers. A stage after the repair of the tree then repairs hold in
 ``shift`` at both corners, keeping ``shift`` setup. On the routed database
-the ECO stage balances the legs again on extracted wires, and a second ECO
-round repairs hold in ``shift`` on them. No path between the domains is
+the ECO stage balances the legs again on extracted wires, releasing their
+nets for that step alone, and a second ECO round repairs hold in ``shift``
+on them. One chain cannot match both corners, because the wire share of a
+leg does not scale with the cells, so each buffer is the size whose worse
+corner lands nearest and the rest is left to the hold repair in ``shift``. No path between the domains is
 false in ``shift``.
 
 Power
