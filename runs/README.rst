@@ -149,6 +149,17 @@ means the stage was not reached.
      - 0
      - 21,587 at global route
      - `route-4 <route-4.rst>`_
+   * - eco-1
+     - the flow's example design ``gcd``
+     - ECO with extraction in its own session and in a separate run,
+       14 hold buffers each
+     -
+     -
+     -
+     -
+     - 5,623 and a connectivity error in-session, 0 from a separate run
+     -
+     - `eco-1 <eco-1.rst>`_
    * - ir-1
      - e2140f6 (route-1's routed database)
      - power grid rebuilt, static IR drop 1.81% (VDD) and 1.94% (VSS)
