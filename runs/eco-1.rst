@@ -9,8 +9,9 @@ attempt stopped in the router on a connectivity break in the net of
 had 29,028 after its first pass.
 
 ``extract_parasitics`` orders every net's wires again before it extracts,
-and that rewrite does not keep their geometry (OpenROAD issue 11471 reports
-a clean route turned into 599 shorts and spacing faults). We tried the same
+and that rewrite does not keep their geometry (the OpenROAD issue titled
+"extract_parasitics corrupts the routing it measures" reports a clean route
+turned into 599 shorts and spacing faults). We tried the same
 ECO both ways on the flow's example design ``gcd`` on ASAP7, routed by the
 stock flow at four threads: hold repair with a 12 ps margin added 14
 buffers, 28 nets lost their wires, and the incremental global route and
