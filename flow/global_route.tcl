@@ -10,18 +10,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair moves and adds cells, so the changed nets are routed again
-# incrementally. Repair at this stage only closes small misses: a larger
-# setup miss comes from the clock tree or the logic and goes back there, so
+# incrementally. Global routes read 80 to 130 ps worse than the placement
+# estimates on the derotator paths (route-4 -83 ps, route-5 -129 ps, both
+# +1.4 ps after the tree), which repair here closed on route-4. A miss of
+# over 200 ps comes from the clock tree or the logic and goes back there, so
 # the stage then routes as it is rather than spend an hour on it.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-if {[sta::worst_slack_cmd max] > -100e-12} {
+if {[sta::worst_slack_cmd max] > -200e-12} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 } else {
-  puts "Global route: setup misses by more than 100 ps, so no timing repair at this stage"
+  puts "Global route: setup misses by more than 200 ps, so no timing repair at this stage"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $stages/reports/5_1_congestion_incremental.rpt
