@@ -195,7 +195,7 @@ clean-flow:
 # Function: lock, design, bench and mutants by signoff, and the model's own tests
 SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
 
-.PHONY: bench mutants test cases early ci ci-signoff ci-flow-checks picture signoff check-cells-final check-floorplan-final
+.PHONY: bench mutants test cases early ci ci-signoff ci-flow-checks picture signoff signoff-own signoff-run check-cells-final check-floorplan-final
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -241,13 +241,19 @@ check-cells-final: $(FINAL)
 check-floorplan-final: $(FINAL) $(STAGES)/2_3_scan.odb
 	STAGE_INPUT=$(FINAL) START_INPUT=$(STAGES)/2_3_scan.odb $(OPENROAD) -log $(STAGES)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
 
+# The own checks run on four threads beside the sign-off command.
 signoff: $(STAGES)/6_1_final.gds signoff/bte.sources.toml
+	$(MAKE) -k -j 2 --output-sync=target signoff-own signoff-run
+
+signoff-own:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+		$(MAKE) $$check THREADS=4 || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/bte.toml -j $(THREADS) --record --out $(BUILD)/signoff/bte || status=1; \
 	exit $$status
+
+signoff-run:
+	signoff run signoff/bte.toml -j $(THREADS) --record --out $(BUILD)/signoff/bte
 
 # Layout picture for the README, generated from the final database
 picture: $(FINAL)
