@@ -3,6 +3,13 @@
 
 # Extracted wires at both corners, from a session of its own (flow/extract.tcl)
 proc eco_read_parasitics {spef} {
+  # Nets named after an instance, renamed as flow/extract.tcl does
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
   set ::env(SPEF_OUTPUT) $spef
   exec openroad -no_init -exit -threads $::env(THREADS) -log [file rootname $spef].log flow/extract.tcl
   if {![file exists $spef]} {
