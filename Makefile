@@ -147,12 +147,18 @@ check-cases: $(CHECKED) $(STAGES)/4_1_clock_tree.odb
 	STAGE_INPUT=$(CHECKED) CLOCK_INPUT=$(STAGES)/4_1_clock_tree.odb SCRATCH=$(BUILD)/check_cases tests/cases/checks/run.sh
 
 # Clock insertion, skew and the skew plan, one corner a session
-check-clock: $(DB)
-	STAGE_INPUT=$(DB) CORNER=slow timeout 900 $(OPENROAD) -log $(STAGES)/logs/check_clock_slow.log scripts/check_clock.tcl
-	STAGE_INPUT=$(DB) CORNER=fast timeout 900 $(OPENROAD) -log $(STAGES)/logs/check_clock_fast.log scripts/check_clock.tcl
+CLOCK_SPEF = $(if $(SPEF),SPEF=$(abspath $(SPEF)))
 
-check-clock-final: $(FINAL)
-	$(MAKE) check-clock DB=$(FINAL)
+check-clock: $(DB)
+	STAGE_INPUT=$(DB) CORNER=slow $(CLOCK_SPEF) timeout 1800 $(OPENROAD) -log $(STAGES)/logs/check_clock_slow.log scripts/check_clock.tcl
+	STAGE_INPUT=$(DB) CORNER=fast $(CLOCK_SPEF) timeout 1800 $(OPENROAD) -log $(STAGES)/logs/check_clock_fast.log scripts/check_clock.tcl
+
+# The final database is judged on extracted wires, as the ECO trimmed it.
+$(STAGES)/6_1_final.spef: $(FINAL) flow/extract.tcl
+	STAGE_INPUT=$(FINAL) SPEF_OUTPUT=$@ $(OPENROAD) -log $(STAGES)/logs/6_1_extract.log flow/extract.tcl
+
+check-clock-final: $(FINAL) $(STAGES)/6_1_final.spef
+	$(MAKE) check-clock DB=$(FINAL) SPEF=$(STAGES)/6_1_final.spef
 
 # Scan shift simulation: a pattern flushed through every chain
 NETLIST ?= $(CHECKED)
