@@ -149,6 +149,19 @@ means the stage was not reached.
      - 0
      - 21,587 at global route
      - `route-4 <route-4.rst>`_
+   * - route-5
+     - add9f5c (RTL of route-4)
+     - routed, two ECO rounds, ``make signoff``: FAIL on clock slew at TT
+       (one leaf net) and 0.035 ps of hold in ``shift`` at FF
+     - +4.9 at placement, -42.8 after the tree, 0.0 at global route, +9.6
+       on extracted wires, +9.6 in sign-off
+     - 0
+     - ``func`` +19.1 / +3.2 ps, ``shift`` +19.1 / -0.035 ps (sign-off, SS
+       / FF)
+     - 0
+     - 0
+     - 18,872 (final, without tie, tap and fill cells)
+     - `route-5 <route-5.rst>`_
    * - eco-1
      - the flow's example design ``gcd``
      - ECO with extraction in its own session and in a separate run,
@@ -173,5 +186,6 @@ means the stage was not reached.
      - `ir-1 <ir-1.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
-holds the main figures of route-1 (bench, size, placement, routing, power and
-slack), against which sign-off's record check compares later runs.
+holds the main figures of route-5's sign-off run (bench, size, placement,
+routing, power and slack), against which sign-off's record check compares
+later runs.

@@ -2,12 +2,16 @@ name,figure,value
 bte,bench_pointing_latency_ns,36.5
 bte,bench_triples_per_cycle,1
 bte,bench_update_interval_cycles,1024
-bte,cell_area_um2,19004.4
-bte,core_area_um2,37553.8
-bte,die_area_um2,38681.6
-bte,hold_slack_ns,-0.365468
+bte,cell_area_um2,18892.5
+bte,core_area_um2,37863.1
+bte,die_area_um2,38993.9
+bte,excepted_endpoints,266
+bte,exceptions,19
+bte,hold_slack_ns,-3.5e-05
+bte,max_delays_ns,1
 bte,period_ns,1
-bte,power_mw,65.16
-bte,setup_slack_ns,-0.330859
-bte,synth_cells,125912
-bte,wire_length_um,690626
+bte,power_mw,62.3859
+bte,setup_slack_ns,0.009645
+bte,synth_cells,147937
+bte,timed_endpoints,71174
+bte,wire_length_um,679223

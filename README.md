@@ -9,10 +9,10 @@ candidate satellites to request handovers from the demodulator. It is one
 flat ASAP7 block closed at 1.0 GHz on `core_clk` in a 5:1 strip, with an
 AHB-Lite slave on `hclk` and the steering port on `steer_clk`.
 
-![Routed layout of run route-4: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
+![Routed layout of run route-5: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` from the routed database
-of run route-4 with fill (commit 80d471d, without the ECO stage).
+The picture is drawn by `scripts/layout_picture.tcl` from the final database
+of run route-5 (commit add9f5c, after both ECO rounds, with fill).
 
 The design is specified in `doc/specification.rst` (behaviour, arithmetic,
 pipeline, clocks and resets, scan chains, floorplan and clocking, skew plan,
@@ -25,26 +25,23 @@ the runs that decided something in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run route-4 (RTL and flow of commit
-80d471d, built from an empty build folder at eight threads) is the first
-routed run since route-1 and the first with the project's ABC mapping, the
-port registers at their pins, the hand trunk, the scan legs, hold repair in
-`shift` and the new power grid. In sign-off it meets setup at SS
-(+12.8 ps) and hold in `func`, and misses hold in `shift` by 57 ps and the
-skew plan by up to 22 ps. It was not judged by one `make signoff`:
+The design is **not signed off**. Run route-5 is one `make signoff` at
+commit add9f5c, whose stages were all built from an empty build folder at
+eight threads (two of them built twice after a fault, each time on the
+same inputs as add9f5c, as `runs/route-5.rst` says). Its verdict is
+SIGNOFF FAIL, with 25 checks passing and two failing:
 
-* the ECO stage did not complete (runs/route-4.rst), so the sign-off run
-  judged the routed database with fill added and no ECO;
-* that first sign-off run (on the files of 80d471d) failed on two faults of
-  the flow that the routed database showed, both since fixed for the next
-  run (commit 43e61c1): the trunk names buffers after their nets, which
-  left 166 clock nets without parasitics and stopped every netlist reader,
-  and 45 scan-leg buffers had no supply nets;
-* the figures below come from a second sign-off run on a copy of the same
-  database with those nets renamed, by a one-off script that is not a flow
-  stage (`signoff run signoff/bte.toml`, without `--record`), and from the
-  project's own checks on the first copy. Neither run compared the lock,
-  since both ran from a checkout outside the project's own folder.
+* `slack`: one endpoint of 42,445 misses hold in `shift` at FF by
+  0.035 ps, a crossing from the `steer_clk` tree into a `core_clk`
+  synchroniser;
+* `clocks`: clock slew at TT is 65.7 ps against 60 ps on the 13 flops of
+  one `core_clk` leaf net;
+* `ir` passes (1.24% and 1.42%) and failed only on its stale pending row,
+  which is now removed.
+
+The ECO stage that closes the hold miss by a threshold swap (`5_5_eco_vt`,
++1.33 ps on the flow's extraction) was added after that run and has not
+been judged by sign-off. Both open items are listed in `signoff/pending`.
 
 RTL freeze is declared at commit ac08760. Later RTL changes need a reason
 from a report, a review or a failing test; the reset synchronisers' clear
@@ -52,51 +49,51 @@ held off in `shift` (986cf67) is the only one since. The outline that 52%
 utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
 (38,994 µm²), and the flow keeps it whatever the netlist.
 
-| target | limit | measured | run | status |
-|---|---|---|---|---|
-| triples per cycle | at least 1.0 | 1.0 | route-4 sign-off, bench `workload` | met |
-| pointing update interval | at most 1,024 cycles | 1,024 | route-4 sign-off | met |
-| pointing latency | at most 40 ns | 36.5 ns | route-4 sign-off | met |
-| bench, gate simulation, coverage, mutants | pass | 12 runs and 24 gate runs pass, coverage passes, 27 of 30 mutants caught (the 3 survivors below) | route-4 sign-off | met |
-| power (`power`), equivalence, structure, crossings, `rtl` | pass | pass (crossings with `read_pointer[3]` listed, commit a9ab36b) | route-4 sign-off, second run | met |
-| cells at synthesis (sign-off `size`) | at most 150,000 | 147,940 | route-4 | met, 2,060 to spare |
-| die area (goal `die_area_um2`) | at most 38,994 µm² | 38,994 µm² | route-4 | met |
-| utilisation | 52% at the start | 55% placed, 57% after the tree | route-4 | met |
-| setup at SS, `func` | no negative slack | +12.8 ps (worst core_clk path, into a derotator stage) | route-4 sign-off, second run | met |
-| hold, both modes, SS and FF | no negative slack | `func` +19.8 ps at SS, +3.0 ps at FF; `shift` -56.6 ps at SS, -54.3 ps at FF (82 and 125 endpoints, from `u_ahb.response_cross` to `u_ahb.ahb_hrdata`) | route-4 sign-off, second run | **missed** in `shift` |
-| `core_clk` insertion | at most 350 ps | 336.4 ps at SS, 238.1 ps at FF (global-route estimate) | route-4 own check | met at global route |
-| flop skew outside the plan | at most 80 ps | 32.8 ps at SS, 27.5 ps at FF (global-route estimate) | route-4 own check | met at global route |
-| skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | final database: 22.3 ps off at SS and 19.9 at FF; the ECO's trim took every pin within 8.2 ps on extracted wires, but the ECO did not finish | route-4 own check | **missed** |
-| port-register skew (sign-off `clocks`) | sign-off's limits | every item passes | route-4 sign-off, second run | met |
-| hold buffers | at most 8% of cell area | 1.97% (5,086 buffers) at global route | route-4 own check | met |
-| SLVT share | at most 35% of cells | 24.4% | route-4 own check | met |
-| slew, load and fanout (`electrical`) | Liberty's and the SDC's limits | every item passes | route-4 sign-off (both runs) | met |
-| static IR drop | at most 2.5% per rail | not read: sign-off's `ir` check could not count the current of the 45 scan-leg buffers whose supply pins were on no net (fixed in 43e61c1); 1.81% and 1.94% in OpenROAD's analysis of the new grid on route-1's placement (ir-1) | route-4 sign-off, second run | **not judged** |
-| DRC, LVS, routing | pass | pass; no routing violation after detailed routing | route-4 sign-off | met |
-| supply pins (`grid`) | every pin on its net | 90 pins of the scan-leg buffers on no net | route-4 sign-off | **missed**, fixed in 43e61c1 for the next run |
-| scan shift simulation | every chain shifts, and leaving `shift` clears the crossing state | 16 chains pass, 0 of 2,489 reset-cleared flops differ | route-4 own check (after commit a4049c0) | met |
-| constraints and taps before routing | `signoff run --early` passes | every check run passes | CI | met |
+Every figure below comes from route-5's `make signoff` at add9f5c: the
+sign-off run (`--record`, so `runs/signoff.csv` holds its figures) and the
+project's own checks on the final database, judged on wires extracted from
+it.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| triples per cycle | at least 1.0 | 1.0 (bench `workload`) | met |
+| pointing update interval | at most 1,024 cycles | 1,024 | met |
+| pointing latency | at most 40 ns | 36.5 ns | met |
+| bench, gate simulation, coverage, mutants | pass | all pass; 27 of 30 mutants caught (the 3 survivors below) | met |
+| equivalence, structure, crossings, `rtl`, power | pass | pass | met |
+| cells at synthesis (sign-off `size`) | at most 150,000 | 147,937 | met, 2,063 to spare |
+| die area (goal `die_area_um2`) | at most 38,994 µm² | 38,994 µm² | met |
+| utilisation | 52% at the start | 54.8% at the start, 18,872 µm² of cells at the end | met |
+| setup at SS, `func` | no negative slack | +9.6 ps | met |
+| hold, `func` | no negative slack | +19.1 ps at SS, +3.2 ps at FF | met |
+| hold, `shift` | no negative slack | +19.1 ps at SS; -0.035 ps at FF on one endpoint | **missed** by 0.035 ps |
+| `core_clk` insertion | at most 350 ps | 325.7 ps at SS, 230.3 ps at FF | met |
+| flop skew outside the plan | at most 80 ps | 38.8 ps at SS, 30.2 ps at FF | met |
+| skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | 13.4 ps at SS, 14.9 ps at FF at worst | met |
+| port-register skew and clock slew (sign-off `clocks`) | sign-off's limits | skew passes; clock slew at TT 65.7 ps against 60 ps on 13 pins | **missed** |
+| hold buffers | at most 8% of cell area | 2.12% (5,477 buffers) | met |
+| SLVT share | at most 35% of cells | 24.4% | met |
+| slew, load and fanout (`electrical`) | Liberty's and the SDC's limits | pass | met |
+| static IR drop | at most 2.5% per rail | 1.24% on VDD, 1.42% on VSS at 62.4 mW | met |
+| DRC, LVS, routing, supply pins (`grid`) | pass | pass | met |
+| scan shift simulation | every chain shifts, and leaving `shift` clears the crossing state | 16 chains pass, 0 of 2,489 reset-cleared flops differ | met |
+| constraints and taps before routing | `signoff run --early` passes | every check run passes | met (CI) |
 
 ## Open items
 
-* **One `make signoff` from a clean checkout** has not been run on the
-  current commit. Route-4 ran every stage from an empty build folder, but
-  its sign-off ran by hand on copies of its database, for the reasons
-  above.
-* **ECO stage.** The stage reads extracted wires, trims the skew plan and
-  repairs hold (seven buffers on route-4), but its routing has not yet
-  completed: the first attempt crashed in the router on a connectivity
-  break in the net of `ahb_hwdata[22]`, and the second, with the port nets
-  held, was stopped while the router reworked the whole block. The skew
-  plan and the last few ps of hold wait on it.
-* **Hold in `shift`.** The `hclk` scan leg reaches its flops about 250 ps
-  after the `core_clk` flops in route-4's sign-off, where the tree stage
-  had balanced them within 8 ps. The worst path shows three long-wire
-  buffers from slew repair on the `scan_clk` route to the `core_clk` mux,
-  which was unbuffered when the legs were balanced, so the `core_clk` side
-  now arrives earlier. The next step is to balance the legs after that
-  repair, and to repair hold in `shift` in the ECO stage as well.
-* **Size.** 147,940 cells against sign-off's 150,000; the plan's 50,000
+* **Hold in `shift` at FF**, 0.035 ps on one endpoint. The shift ECO round
+  repaired to a 3 ps margin on its own extraction. The threshold-swap stage
+  added since takes that path to +1.33 ps on the flow's extraction, and
+  awaits a sign-off run.
+* **Clock slew at TT** on one leaf net of `u_combine` (13 flops, 65.7 ps
+  against 60). Route-4, without the ECO rounds, passed it, so the ECO
+  rounds' rerouting is the likely cause. Not yet traced.
+* **Scan legs on placement estimates.** At the tree stage the legs were
+  balanced within 9 ps, but on extracted wires the `hclk` and `steer_clk`
+  legs came out about 190 ps slower, and the ECO rebalanced them with 16
+  buffers. A leg built from fewer, larger delays would track the routed
+  wires better.
+* **Size.** 147,937 cells against sign-off's 150,000; the plan's 50,000
   placed instances are far off, the derotators being half of the logic.
 * **Mutant survivors** (`LANES` = 12 draw): 27 of 30 caught. The reset value
   of a segment store's read-valid flag, `scan_mode` stuck at 0 at the
@@ -106,12 +103,14 @@ utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
   branch, so a missing reset behind a condition can go unseen.
 * **Scan exit.** The three resets are asserted together, so a reset released
   one cycle early is not caught (design review X1).
+* **Design review** items X2 to X5 and Y1 to Y4 stand open as
+  `doc/design_review.rst` lists them.
 * **Hand-off views** were built and read back only on route-1's database.
   Release 1.0 waits for SIGNOFF PASS.
 * **CI time.** `.ci/run` took 30.5 minutes on a clean clone of commit
-  a4049c0 (CI=true, empty HOME), against an aim of 20. The sign-off groups
-  now run beside the flow, and the scan simulation's exit phase added about
-  5 minutes.
+  a4049c0 (CI=true, empty HOME), against an aim of 20. A dry run of
+  2711957, held to six cores at four threads beside the route-5 build,
+  passed in 32.9 minutes.
 
 ## Building and testing
 
@@ -124,14 +123,14 @@ for the layout picture.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model tests, the four-state simulation, synthesis, the flow through detailed placement with its constraint, macro and supply checks, the floorplan and scan check, the cell check, the scan shift simulation, and `signoff run --early` on the placed database |
-| `make signoff` | everything from a clean checkout to GDS, the project's own checks on the final database (four-state simulation, cells, clock at both corners, floorplan and scan, scan shift), then the whole `signoff run signoff/bte.toml` |
+| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff run signoff/bte.toml --record` beside the project's own checks on the final database (four-state simulation, cells, clock at both corners on extracted wires, floorplan and scan, scan shift) |
 | `make bench` | `signoff run signoff/bte.toml --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `clock`, `route`, `gds` | the implementation stages, each writing a database under `build/bte/` (`clock` ends with the hold repair in `shift`) |
 | `make check-cases`, `make scan-cases` | the own checks on their bad inputs, each of which must fail |
 | `make cells` | cells by unit from a hierarchical synthesis |
 | `make picture` | `doc/layout.png` from the final database |
-| `make eco` | the ECO stage on the routed database (slew, setup and hold on extracted wires, then the changed nets routed again) |
+| `make eco` | the ECO stages on the routed database: skew plan, scan legs, slew, setup and hold in `func`, then hold in `shift`, each on wires extracted in a separate run and with the changed nets routed again, then threshold swaps for what is left |
 | `make handoff`, `make handoff-cases` | the hand-off views under `build/handoff/` with their read-back checks, and the damaged views that each check must fail |
 
 A stage is redone when the content of its inputs changes, not their dates.
