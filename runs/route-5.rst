@@ -197,3 +197,14 @@ rounds is the likely cause, but this was not traced. The worst paths of
 each mode and corner are in ``route-5-paths.txt``. The report keeps only
 the worst path of each group, so no path into an SRAM macro appears there,
 and the macro inputs' slack was not pulled out separately.
+
+Hand-off views
+--------------
+
+``make handoff`` at four threads, beside the sign-off run, built every
+view from the same final database, and each passed its read-back: the LEF
+(every port with an edge pin, supplies on M9, M1 to M7 blocked), both
+netlists (155,311 instances), the Liberty models at SS and FF (11 port
+slacks within 10 ps of the block's), both SDC files with every object
+matched, both SPEF files with every driver annotated, and the skew table
+(clock check PASS at both corners).

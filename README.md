@@ -105,8 +105,11 @@ it.
   one cycle early is not caught (design review X1).
 * **Design review** items X2 to X5 and Y1 to Y4 stand open as
   `doc/design_review.rst` lists them.
-* **Hand-off views** were built and read back only on route-1's database.
-  Release 1.0 waits for SIGNOFF PASS.
+* **Hand-off views.** `make handoff` built every view from route-5's final
+  database (at add9f5c) and each passed its read-back (LEF, both netlists,
+  Liberty at SS and FF within 10 ps of the block's port slacks, both SDC
+  files, both SPEF files, skew table). `doc/integration.rst` still quotes
+  route-1 and route-2 figures. Release 1.0 waits for SIGNOFF PASS.
 * **CI time.** `.ci/run` took 30.5 minutes on a clean clone of commit
   a4049c0 (CI=true, empty HOME), against an aim of 20. A dry run of
   2711957, held to six cores at four threads beside the route-5 build,
