@@ -64,7 +64,8 @@ $(STAGES)/cells_by_unit.txt: $(RTL) flow/count_cells.tcl
 STAGE_EXTRA_4_1_clock_tree = flow/clock_trunk.tcl flow/skew_plan.tcl flow/scan_legs.tcl
 STAGE_EXTRA_5_3_eco = flow/eco_round.tcl flow/extract.tcl flow/skew_plan.tcl flow/skew_trim.tcl flow/scan_legs.tcl
 STAGE_EXTRA_5_4_eco_shift = flow/eco_round.tcl flow/extract.tcl
-STAGE_EXTRA_5_5_eco_vt = flow/eco_round.tcl flow/extract.tcl
+STAGE_EXTRA_5_5_eco_clock = flow/eco_round.tcl flow/extract.tcl
+STAGE_EXTRA_5_6_eco_vt = flow/eco_round.tcl flow/extract.tcl
 
 # Arguments: stage, input file, script, digest of the input's own step
 define stage
@@ -89,8 +90,9 @@ $(eval $(call stage,5_1_global_route,$(STAGES)/4_3_shift_hold.odb,global_route,$
 $(eval $(call stage,5_2_detail_route,$(STAGES)/5_1_global_route.odb,detail_route,$(STAGES)/5_1_global_route.digest))
 $(eval $(call stage,5_3_eco,$(STAGES)/5_2_detail_route.odb,eco,$(STAGES)/5_2_detail_route.digest))
 $(eval $(call stage,5_4_eco_shift,$(STAGES)/5_3_eco.odb,eco_shift,$(STAGES)/5_3_eco.digest))
-$(eval $(call stage,5_5_eco_vt,$(STAGES)/5_4_eco_shift.odb,eco_vt,$(STAGES)/5_4_eco_shift.digest))
-$(eval $(call stage,6_1_final,$(STAGES)/5_5_eco_vt.odb,final,$(STAGES)/5_5_eco_vt.digest))
+$(eval $(call stage,5_5_eco_clock,$(STAGES)/5_4_eco_shift.odb,eco_clock,$(STAGES)/5_4_eco_shift.digest))
+$(eval $(call stage,5_6_eco_vt,$(STAGES)/5_5_eco_clock.odb,eco_vt,$(STAGES)/5_5_eco_clock.digest))
+$(eval $(call stage,6_1_final,$(STAGES)/5_6_eco_vt.odb,final,$(STAGES)/5_6_eco_vt.digest))
 
 # Digests of what is built now, so that a build made before them is taken
 # as current: run once, then touch the databases in stage order.
@@ -104,7 +106,7 @@ clock: $(STAGES)/4_3_shift_hold.odb
 
 route: $(STAGES)/5_2_detail_route.odb
 
-eco: $(STAGES)/5_5_eco_vt.odb
+eco: $(STAGES)/5_6_eco_vt.odb
 
 # GDS, streamed by KLayout from the final DEF and the kit's cell layouts
 # The fake SRAMs have no layout in the kit, so their cells stay empty.

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_mode constraints/bte_shift.sdc
 unset_case_analysis [get_ports scan_enable]
 
-set spef $stages/5_5_eco_vt_input.spef
+set spef $stages/5_6_eco_vt_input.spef
 eco_read_parasitics $spef
 report_worst_slack -min -digits 2
 report_tns -min -digits 2
