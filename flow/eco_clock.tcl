@@ -18,23 +18,19 @@ eco_read_parasitics $spef
 
 # Slew bound at SS on extracted wires. These wires' slew is set by their RC,
 # so TT reads 1 to 2 ps under SS on them: 55 ps at SS leaves 5 ps under the
-# limit at TT.
-set bound 55e-12
+# limit at TT. Slews read in the constraints' unit, ps.
+set bound 55.0
 
-# Clock pins of flip-flops, with their slew and their net. Clock gates and
-# macros are left out: the nets into them carry the skew plan's macro feed,
-# whose place is part of the plan.
+# Clock pins of flip-flops, with their slew and their net. Clock gates,
+# lockup latches and macros are left out: the nets into the gates and macros
+# carry the skew plan's macro feed, whose place is part of the plan.
 proc eco_clock_sinks {} {
   set sinks {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-      set pin [sta::db_to_sta_pin $iterm]
-      lappend sinks [list $net $iterm [get_property $pin slew_max]]
-    }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sinks [list [$iterm getNet] $iterm [get_property $pin slew_max]]
   }
   return $sinks
 }
@@ -49,7 +45,7 @@ proc eco_clock_report {title} {
       set worst_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  puts [format "ECO clock slew %s: worst flip-flop clock pin %.1f ps at %s" $title [expr {$worst * 1e12}] $worst_pin]
+  puts [format "ECO clock slew %s: worst flip-flop clock pin %.1f ps at %s" $title $worst $worst_pin]
 }
 
 set slow_nets {}
@@ -91,7 +87,7 @@ eco_round 5_5_eco_clock {
     lappend moved $driver
     puts [format "ECO clock move: %s (%s) driving %s, %d registers, worst slew %.1f ps, from %s to %d %d" \
       [$driver getName] [$master getName] $net_name [llength $xs] \
-      [expr {[tcl::mathfunc::max {*}$slews] * 1e12}] $from $x $y]
+      [tcl::mathfunc::max {*}$slews] $from $x $y]
   }
 
   # The moved drivers are made legal with every other cell held in place.
