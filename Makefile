@@ -233,9 +233,11 @@ ci:
 ci-signoff:
 	signoff run signoff/bte.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# The model tests and the four-state simulation run beside synthesis, and the
+# checks of the placed design side by side on four threads each.
 ci-flow-checks:
-	$(MAKE) test xprop
-	$(MAKE) ci-flow early check-cells scan-sim GPL_TIMING_DRIVEN=0
+	$(MAKE) -j 3 --output-sync=target test xprop $(CHECKED) GPL_TIMING_DRIVEN=0
+	$(MAKE) -j 5 --output-sync=target ci-flow early check-cells scan-sim GPL_TIMING_DRIVEN=0 THREADS=4
 
 # IR-drop feed points under the bump pads, from the final DEF
 signoff/bte.sources.toml: $(STAGES)/6_1_final.odb scripts/bump_sources.py

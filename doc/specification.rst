@@ -761,6 +761,15 @@ is:
    * - total
      - 350 ps
 
+The trunk and the nets between clock buffers are routed on M4 to M7. The
+router treats a net that drives flops as a signal, so a leaf net may run on
+M2 and M3, and a leaf buffer placed away from its flops can then give them a
+slow edge (route-5: 65.7 ps at TT over a 67 µm detour on M2 and M3, against
+the 60 ps limit). On the routed database the ECO stage therefore moves the
+driver of every leaf net whose flops see more than 55 ps at SS on extracted
+wires to the centre of its flops. The long run then lies on the net into
+the driver, which stays on M4 to M7.
+
 The macros need 50 ps of hold on every input at every corner, while the clock
 buffers speed up at FF by a factor of about 0.58. Their clock pins are
 therefore planned 50 ps early at FF, which is about 85 ps early at SS.

@@ -7,11 +7,11 @@ bte,core_area_um2,37863.1
 bte,die_area_um2,38993.9
 bte,excepted_endpoints,266
 bte,exceptions,19
-bte,hold_slack_ns,-3.5e-05
+bte,hold_slack_ns,0.000126
 bte,max_delays_ns,1
 bte,period_ns,1
-bte,power_mw,62.3859
+bte,power_mw,62.3853
 bte,setup_slack_ns,0.009645
 bte,synth_cells,147937
 bte,timed_endpoints,71174
-bte,wire_length_um,679223
+bte,wire_length_um,679181
