@@ -541,3 +541,93 @@ specification worked cases through the section on shift mode.
        which is part of ``make signoff``. The flow itself does not
        check it after the round
 
+
+Review of the clock leaf move on the routed database
+----------------------------------------------------
+
+Route-5 missed the clock slew limit at TT on one leaf net whose buffer
+stood 25 µm from its flops, with the whole run on M2 and M3. The ECO stage
+now moves the driver of any leaf net whose flops see more than 55 ps at SS
+on extracted wires to the centre of its flops (specification, Floorplan and
+clocking). A reviewer who had only the requirements and the changed
+specification worked cases through that section. The delays in the failing
+cases are the reviewer's estimates from the plan's figures. The last
+column gives what route-6 measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The move changes clock arrival after both hold-repair rounds have
+       run. Removing a slow M2 and M3 run takes about 20 ps off the far
+       flops' arrival, at FF as much as at SS because it is wire, and a
+       path from a moved flop to an unmoved neighbour repaired to 0 ps of
+       hold in ``func`` would then miss by that much. Only the threshold
+       swap for hold in ``shift`` runs later.
+     - high
+     - Keep each leaf buffer inside its flops' box at the tree stage and
+       route leaf nets as clock nets, or make the move the first ECO step,
+       ahead of the leg balance and both repair rounds.
+     - sign-off's timing of both modes at SS, TT and FF on the final
+       database. Before the move, the 13 moved flops had at least 12.4 ps
+       of hold at FF and 100.9 ps of setup at SS, and after it sign-off
+       read +3.2 ps of hold in ``func`` at FF and +9.6 ps of setup, as on
+       route-5. The global router applies its clock layers to non-leaf
+       nets only, so the first fix needs the tree stage, and the move was
+       not moved ahead of the rounds. Open
+   * - Z2
+     - The move shifts the arrivals that other targets count from: the
+       mean flop arrival of the skew plan and the port budgets, the scan
+       legs and the port registers. A moved leaf of the beam port
+       registers would fail the port-register skew.
+     - medium
+     - Run the clock check at SS and FF after the move, and keep port
+       register leaves out of it or rebalance them.
+     - the clock check of the final database runs after every ECO stage
+       on extracted wires. Route-6 read the same mean (305.2 ps at SS,
+       212.5 ps at FF), insertion, skew and plan figures as route-5 to the
+       tenth of a ps, and sign-off's port-register skew passed. The one
+       move touched ``u_combine`` flops, none of them port registers. The
+       legs are not measured again (see X3)
+   * - Z3
+     - Nothing measures the nets that the move creates. A sibling leaf at
+       54 ps can cross 60 ps at TT once the shared input net carries the
+       moved run, and a leaf whose flops form two groups keeps a long net
+       from a centre between them.
+     - medium
+     - Extract again after the reroute, measure every clock pin, and
+       repeat or fail the stage while any pin reads over 55 ps at SS.
+       Split a spread leaf instead of moving its driver.
+     - sign-off's clock slew at TT on the final database, 46.7 ps at
+       worst after the move. The moved leaf shrank from 67.6 µm of wire to
+       11 µm, and the net into its driver runs on M4 to M6. The stage does
+       not measure again itself, and it does not split spread leaves
+   * - Z4
+     - The macro clock nets have the same exposure, and the move leaves
+       macro and clock-gate pins out. A macro pin's driver at the spine
+       can have up to 200 µm of net to the pilot memory's pin.
+     - medium
+     - Place each macro pin's driver at its pin at the tree stage and
+       route the run from the spine on M4 to M7, then apply the plan.
+       Include macro and clock-gate pins in the slew check.
+     - open. On route-5's final database the clock pins of the macro
+       feeds' clock gates read 50 to 110 ps at TT. Sign-off's clock slew
+       check counts flip-flop pins, and its ``electrical`` check, which
+       holds them to Liberty's limits, passes
+   * - Z5
+     - The centre of the flops may fall on a macro, a halo or a pin
+       channel, and with every other cell locked the buffer can land far
+       from it. If the driver is a clock-gate clone, its enable nets need
+       rerouting too.
+     - low
+     - Move only two-pin buffers, and fail the stage when the legal site
+       is beyond a set radius.
+     - the moved buffer landed 1.1 µm from the centre. The ECO round
+       reroutes every net on a moved cell, enable nets included. No radius
+       bound is set

@@ -162,6 +162,20 @@ means the stage was not reached.
      - 0
      - 18,872 (final, without tie, tap and fill cells)
      - `route-5 <route-5.rst>`_
+   * - route-6
+     - 9218b72, then 71c42ad (RTL of route-4; stages up to ``5_4`` from
+       route-5's build)
+     - ECO stages ``5_5_eco_clock`` and ``5_6_eco_vt``, ``make signoff``:
+       FAIL at 9218b72 only on its two stale pending rows, then PASS at
+       71c42ad, and ``--release`` PASS
+     - +9.6 in sign-off
+     - 0
+     - ``func`` +19.1 / +3.2 ps, ``shift`` +19.1 / +1.33 ps, output hold
+       in ``shift`` +0.13 ps at FF (sign-off, SS / FF)
+     - 0
+     - 0
+     - 18,872 (final, without tie, tap and fill cells)
+     - `route-6 <route-6.rst>`_
    * - eco-1
      - the flow's example design ``gcd``
      - ECO with extraction in its own session and in a separate run,
@@ -186,6 +200,6 @@ means the stage was not reached.
      - `ir-1 <ir-1.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
-holds the main figures of route-5's sign-off run (bench, size, placement,
+holds the main figures of route-6's sign-off run (bench, size, placement,
 routing, power and slack), against which sign-off's record check compares
 later runs.

@@ -9,10 +9,10 @@ candidate satellites to request handovers from the demodulator. It is one
 flat ASAP7 block closed at 1.0 GHz on `core_clk` in a 5:1 strip, with an
 AHB-Lite slave on `hclk` and the steering port on `steer_clk`.
 
-![Routed layout of run route-5: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
+![Routed layout of run route-6: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.tcl` from the final database
-of run route-5 (commit add9f5c, after both ECO rounds, with fill).
+of run route-6 (commit 71c42ad, after the three ECO stages, with fill).
 
 The design is specified in `doc/specification.rst` (behaviour, arithmetic,
 pipeline, clocks and resets, scan chains, floorplan and clocking, skew plan,
@@ -20,28 +20,33 @@ power), `doc/interface.rst` (ports, registers, address map, and the
 outcome wherever requests meet) and `doc/integration.rst` (outline, pins,
 clocks, port budgets, test mode, power and hand-off views for the chip's
 top level). The review findings and their tests are in
-`doc/design_review.rst`, the verification plan in `doc/verification.rst`, and
-the runs that decided something in `runs/`.
+`doc/design_review.rst`, the verification plan in `doc/verification.rst`,
+the release in `doc/release.rst`, and the runs that decided something in
+`runs/`.
 
 ## Status
 
-The design is **not signed off**. Run route-5 is one `make signoff` at
-commit add9f5c, whose stages were all built from an empty build folder at
-eight threads (two of them built twice after a fault, each time on the
-same inputs as add9f5c, as `runs/route-5.rst` says). Its verdict is
-SIGNOFF FAIL, with 25 checks passing and two failing:
+The design is **signed off**. Run route-6 is one `make signoff` at commit
+71c42ad, and its verdict is SIGNOFF PASS. `signoff run signoff/bte.toml
+--release` at the same commit gave SIGNOFF PASS as well. This is release 1.0.
 
-* `slack`: one endpoint of 42,445 misses hold in `shift` at FF by
-  0.035 ps, a crossing from the `steer_clk` tree into a `core_clk`
-  synchroniser;
-* `clocks`: clock slew at TT is 65.7 ps against 60 ps on the 13 flops of
-  one `core_clk` leaf net;
-* `ir` passes (1.24% and 1.42%) and failed only on its stale pending row,
-  which is now removed.
+Stages from synthesis up to the second ECO round were built by route-5 from
+an empty build folder at eight threads. Their inputs equal 71c42ad's by
+content, which the stage digests check, so `make signoff` found them current
+and ran the last two ECO stages, the final stage, GDS and every check. A
+repeat from an empty folder at eight threads matched route-5's databases
+byte for byte through global routing, and its detailed routing ran out of memory
+beside the sign-off runs, so no single run has yet gone from an empty
+folder to sign-off on this commit.
 
-The ECO stage that closes the hold miss by a threshold swap (`5_5_eco_vt`,
-+1.33 ps on the flow's extraction) was added after that run and has not
-been judged by sign-off. Both open items are listed in `signoff/pending`.
+Route-5's two misses were closed by ECO stages on the routed database
+(`runs/route-6.rst`). The clock slew miss came from the global router,
+which keeps only non-leaf clock nets on M4 to M7. One leaf buffer stood
+25 µm from its 13 flops, and its net ran 67 µm on M2 and M3. Stage
+`5_5_eco_clock` moves such a driver to its flops (65.7 ps at TT before,
+46.7 ps at worst after). Stage `5_6_eco_vt` moves the launching register of
+the last hold miss in `shift` to a slower threshold (-0.035 ps before,
++1.33 ps after).
 
 RTL freeze is declared at commit ac08760. Later RTL changes need a reason
 from a report, a review or a failing test; the reset synchronisers' clear
@@ -49,7 +54,7 @@ held off in `shift` (986cf67) is the only one since. The outline that 52%
 utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
 (38,994 µm²), and the flow keeps it whatever the netlist.
 
-Every figure below comes from route-5's `make signoff` at add9f5c: the
+Every figure below comes from route-6's `make signoff` at 71c42ad: the
 sign-off run (`--record`, so `runs/signoff.csv` holds its figures) and the
 project's own checks on the final database, judged on wires extracted from
 it.
@@ -66,11 +71,11 @@ it.
 | utilisation | 52% at the start | 54.8% at the start, 18,872 µm² of cells at the end | met |
 | setup at SS, `func` | no negative slack | +9.6 ps | met |
 | hold, `func` | no negative slack | +19.1 ps at SS, +3.2 ps at FF | met |
-| hold, `shift` | no negative slack | +19.1 ps at SS; -0.035 ps at FF on one endpoint | **missed** by 0.035 ps |
+| hold, `shift` | no negative slack | +19.1 ps at SS, +1.33 ps at FF; output hold +0.13 ps at FF | met |
 | `core_clk` insertion | at most 350 ps | 325.7 ps at SS, 230.3 ps at FF | met |
 | flop skew outside the plan | at most 80 ps | 38.8 ps at SS, 30.2 ps at FF | met |
 | skew plan (macro clocks 85 ps early at SS, 50 at FF) | each pin within 15 ps | 13.4 ps at SS, 14.9 ps at FF at worst | met |
-| port-register skew and clock slew (sign-off `clocks`) | sign-off's limits | skew passes; clock slew at TT 65.7 ps against 60 ps on 13 pins | **missed** |
+| port-register skew and clock slew (sign-off `clocks`) | sign-off's limits | pass; clock slew at TT 46.7 ps at worst against 60 ps | met |
 | hold buffers | at most 8% of cell area | 2.12% (5,477 buffers) | met |
 | SLVT share | at most 35% of cells | 24.4% | met |
 | slew, load and fanout (`electrical`) | Liberty's and the SDC's limits | pass | met |
@@ -81,13 +86,23 @@ it.
 
 ## Open items
 
-* **Hold in `shift` at FF**, 0.035 ps on one endpoint. The shift ECO round
-  repaired to a 3 ps margin on its own extraction. The threshold-swap stage
-  added since takes that path to +1.33 ps on the flow's extraction, and
-  awaits a sign-off run.
-* **Clock slew at TT** on one leaf net of `u_combine` (13 flops, 65.7 ps
-  against 60). Route-4, without the ECO rounds, passed it, so the ECO
-  rounds' rerouting is the likely cause. Not yet traced.
+* **One run from an empty folder.** The signed-off database reuses
+  route-5's early stages, equal by content. A repeat from an empty folder
+  matched them byte for byte through global routing before it ran out of
+  memory, and a single `make signoff` from an empty folder on this commit
+  is still to be run.
+* **Thin hold margins.** Hold at FF is met with +0.13 ps on an AHB output in
+  `shift`, +1.33 ps in `shift` and +3.2 ps in `func`, each within the 10 ps
+  of hold uncertainty that the constraints add. Flat timing with the chip
+  has not been run.
+* **Macro feed clock gates.** Their clock pins see 50 to 110 ps of slew at
+  TT on route-5's final database, within Liberty's limits. Sign-off's clock
+  slew check counts flip-flop pins only, and no own check holds these to
+  60 ps (design review Z4).
+* **Leaf clock nets** are routed as signals, and the ECO stage moves a
+  driver only after routing, without extracting again (design review Z1 to
+  Z3). Keeping leaf buffers inside their flops' box at the tree stage
+  would remove the cause.
 * **Scan legs on placement estimates.** At the tree stage the legs were
   balanced within 9 ps, but on extracted wires the `hclk` and `steer_clk`
   legs came out about 190 ps slower, and the ECO rebalanced them with 16
@@ -103,17 +118,11 @@ it.
   branch, so a missing reset behind a condition can go unseen.
 * **Scan exit.** The three resets are asserted together, so a reset released
   one cycle early is not caught (design review X1).
-* **Design review** items X2 to X5 and Y1 to Y4 stand open as
+* **Design review** items X2 to X5, Y1 to Y4 and Z1 to Z5 stand open as
   `doc/design_review.rst` lists them.
-* **Hand-off views.** `make handoff` built every view from route-5's final
-  database (at add9f5c) and each passed its read-back (LEF, both netlists,
-  Liberty at SS and FF within 10 ps of the block's port slacks, both SDC
-  files, both SPEF files, skew table). `doc/integration.rst` still quotes
-  route-1 and route-2 figures. Release 1.0 waits for SIGNOFF PASS.
-* **CI time.** `.ci/run` took 30.5 minutes on a clean clone of commit
-  a4049c0 (CI=true, empty HOME), against an aim of 20. A dry run of
-  2711957, held to six cores at four threads beside the route-5 build,
-  passed in 32.9 minutes.
+* **CI time.** A dry run of `.ci/run` on a clean clone of 71c42ad (CI=true,
+  empty HOME, twelve cores) passed in 26.4 minutes, against an aim of 20.
+  Synthesis and the placement stages take most of it.
 
 ## Building and testing
 
