@@ -116,7 +116,9 @@ which nothing failed any more, so both rows were removed (71c42ad).
 gave SIGNOFF PASS with 28 checks passing (not applicable: frozen, antenna,
 rebuilt, levels, faults, record). ``signoff run signoff/bte.toml --release``
 at the same commit, beside it, gave SIGNOFF PASS with 29 checks passing,
-``record`` among them. Static IR drop was the same as on route-5:
+``record`` among them. A second ``make signoff`` at the release commit
+1e027fb, on the same build with every stage current, gave SIGNOFF PASS
+with 28 checks passing and the same figures. Static IR drop was the same as on route-5:
 
 ::
 
@@ -157,11 +159,12 @@ Every database it wrote matches route-5's byte for byte:
   4_1_clock_tree    a594b7f54c38  same
   4_3_shift_hold    b062a8a510fa  same
   5_1_global_route  b5795f190938  same
+  5_2_detail_route  680782b13feb  same
 
-(the first 12 hex digits of each database's MD5). Its detailed routing was
-stopped by the kernel's out-of-memory killer at 90% (18 GB), while both
-sign-off runs and the hand-off build ran beside it, so ``5_2_detail_route``
-and later were not compared.
+(the first 12 hex digits of each database's MD5). Its first detailed
+routing was stopped by the kernel's out-of-memory killer at 90% (18 GB),
+while both sign-off runs and the hand-off build ran beside it, and was run
+again alone from its input. The ECO stages were not repeated.
 
 The figures above therefore rest on route-5's build of the early stages,
 whose inputs equal these by content. No single run has gone from an empty

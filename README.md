@@ -35,9 +35,10 @@ an empty build folder at eight threads. Their inputs equal 71c42ad's by
 content, which the stage digests check, so `make signoff` found them current
 and ran the last two ECO stages, the final stage, GDS and every check. A
 repeat from an empty folder at eight threads matched route-5's databases
-byte for byte through global routing, and its detailed routing ran out of memory
-beside the sign-off runs, so no single run has yet gone from an empty
-folder to sign-off on this commit.
+byte for byte through detailed routing, but no single run has yet gone
+from an empty folder to sign-off on this commit. `make signoff` at the
+release commit 1e027fb, on the same build, gave SIGNOFF PASS again with
+the same figures.
 
 Route-5's two misses were closed by ECO stages on the routed database
 (`runs/route-6.rst`). The clock slew miss came from the global router,
@@ -88,8 +89,7 @@ it.
 
 * **One run from an empty folder.** The signed-off database reuses
   route-5's early stages, equal by content. A repeat from an empty folder
-  matched them byte for byte through global routing before it ran out of
-  memory, and a single `make signoff` from an empty folder on this commit
+  matched them byte for byte through detailed routing, and a single `make signoff` from an empty folder on this commit
   is still to be run.
 * **Thin hold margins.** Hold at FF is met with +0.13 ps on an AHB output in
   `shift`, +1.33 ps in `shift` and +3.2 ps in `func`, each within the 10 ps
