@@ -205,7 +205,7 @@ clean-flow:
 # Function: lock, design, bench and mutants by signoff, and the model's own tests
 SIGNOFF = signoff run signoff/bte.toml -j $(THREADS)
 
-.PHONY: bench mutants test cases early ci ci-signoff ci-flow-checks picture signoff signoff-own signoff-run check-cells-final check-floorplan-final
+.PHONY: bench mutants test cases early ci ci-signoff ci-flow-checks picture ir-offsets signoff signoff-own signoff-run check-cells-final check-floorplan-final
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -271,6 +271,23 @@ signoff-run:
 picture: $(FINAL)
 	STAGE_INPUT=$< PICTURE=$(BUILD)/layout.ppm $(OPENROAD) scripts/layout_picture.tcl
 	convert $(BUILD)/layout.ppm doc/layout.png
+
+# Bump alignment study: sign-off's IR check with both bump arrays moved by
+# DX:DY um from the stated alignment, one run each. A study, not a sign-off:
+# each run reads SIGNOFF PARTIAL, and its drop is printed whether it passes
+# or not. A quarter pitch in y puts one rail's middle row on the block's
+# centre line and its other rows off the core; half a pitch in x moves the
+# pads across the M9 straps as well.
+IR_OFFSETS ?= 0:12.5 0:-12.5 25:12.5
+
+ir-offsets: $(STAGES)/6_1_final.odb
+	for offset in $(IR_OFFSETS); do \
+		dx=$${offset%%:*}; dy=$${offset##*:}; name=x$${dx}_y$${dy}; \
+		python3 scripts/ir_offset.py $(STAGES)/6_1_final.def signoff/bte.toml $$dx $$dy $(BUILD)/ir_offset/$$name || exit 1; \
+		signoff run $(BUILD)/ir_offset/$$name/bte.toml --only ir -j $(THREADS) --out $(BUILD)/signoff/ir_$$name; \
+		echo "bump array moved by $$dx um in x and $$dy um in y:"; \
+		python3 scripts/ir_offset.py --report $(BUILD)/signoff/ir_$$name/report.json || exit 1; \
+	done
 
 # Hand-off views for chip integration
 include flow/handoff.mk

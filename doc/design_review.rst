@@ -442,7 +442,11 @@ specification. The others stand open, each with the step that will cover it.
      - medium
      - Run the IR analysis with the bump array shifted across one pitch in
        x and y, or state the alignment as a condition of integration.
-     - open: ir-1 used the stated alignment only
+     - run ir-2: sign-off's IR check on route-6's final database with
+       both arrays moved 12.5 µm up (VDD from one row: 1.82% on VDD,
+       1.32% on VSS), 12.5 µm down (1.16%, 1.69%) and 25 µm across and
+       12.5 µm up (1.90%, 1.37%). All three pass; other alignments and
+       other bump models are not run
    * - X5
      - The requirement's IR model takes 1.5 mW per SRAM, while ir-1 added
        1.5 mW to the views' own macro power (39.4 mW for ten macros), so

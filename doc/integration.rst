@@ -291,9 +291,14 @@ Each rail's bumps lie on a 50 µm square grid with 16 µm pads, the VSS grid
 offset by half a pitch in both directions, and the block's horizontal centre
 line midway between a VDD row and a VSS row. The IR figures feed current in
 on the M9 straps under each pad, every 4 µm, which gave route-6's sign-off
-216 feed points on VDD and 200 on VSS. With one 50 µm array shared by both
-rails the drop would be higher, so the figures hold only until the chip's
-bump map is known and the drop has been measured again from it.
+216 feed points on VDD and 200 on VSS. Sign-off's IR check was also run
+with both arrays moved together (run ir-2, ``make ir-offsets``): 12.5 µm up,
+which leaves VDD one row of pads on the centre line, read 1.82% on VDD and
+1.32% on VSS; 12.5 µm down, 1.16% and 1.69%; 25 µm across and 12.5 µm up,
+1.90% and 1.37%. All three pass the 2.5% limit, among them the two that
+feed one rail from a single row; other alignments were not run. With one 50 µm array shared by both rails the drop would be
+higher, so the figures hold only until the chip's bump map is known and the
+drop has been measured again from it.
 
 =============================  ====================================================  ======================================
 figure                         value                                                 run
@@ -384,7 +389,7 @@ Open items
 * **Macro feed clock gates.** Their clock pins see 50 to 110 ps of slew at
   TT, within Liberty's limits but above the 60 ps that the flops are held
   to (the Ferberite-BTE design review, Z4).
-* **Bump map.** The IR figures rest on the assumed bump model and on the
-  stated alignment of the array to the block until the chip gives its own
-  bump map. The drop with the array shifted has not been measured (the
-  Ferberite-BTE design review, X4).
+* **Bump map.** The IR figures rest on the assumed bump model until the
+  chip gives its own bump map. Moved by a quarter pitch in y, and by half
+  a pitch in x as well, the model's arrays read at most 1.90% (run ir-2);
+  other bump models have not been run.

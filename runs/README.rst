@@ -198,6 +198,18 @@ means the stage was not reached.
      - not run
      - 
      - `ir-1 <ir-1.rst>`_
+   * - ir-2
+     - 863d44a (route-6's final database)
+     - sign-off's IR check with the bump arrays moved: at most 1.90% on
+       VDD (25 µm across, 12.5 µm up) and 1.69% on VSS (12.5 µm down),
+       all passing
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `ir-2 <ir-2.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
 holds the main figures of route-6's sign-off run (bench, size, placement,

@@ -142,6 +142,7 @@ for the layout picture.
 | `make check-cases`, `make scan-cases` | the own checks on their bad inputs, each of which must fail |
 | `make cells` | cells by unit from a hierarchical synthesis |
 | `make picture` | `doc/layout.png` from the final database |
+| `make ir-offsets` | sign-off's IR check with the bump arrays moved from the stated alignment (`IR_OFFSETS`, in µm), a study and no sign-off (run `ir-2`) |
 | `make eco` | the ECO stages on the routed database: skew plan, scan legs, slew, setup and hold in `func`, then hold in `shift`, then the drivers of clock leaf nets with a slow edge moved to their flops, each on wires extracted in a separate run and with the changed nets routed again, then threshold swaps for the hold left in `shift` |
 | `make handoff`, `make handoff-cases` | the hand-off views under `build/handoff/` with their read-back checks, and the damaged views that each check must fail |
 
