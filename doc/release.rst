@@ -16,7 +16,15 @@ run                                     verdict
 ======================================  ====================================
 ``make signoff`` at 71c42ad (route-6)   SIGNOFF PASS, 28 checks
 ``signoff run --release`` at 71c42ad    SIGNOFF PASS, 29 checks
+``make signoff`` at 863d44a (route-7)   SIGNOFF PASS, 27 checks
+                                        (empty build folder)
 ======================================  ====================================
+
+Route-6 reused stages that route-5 had built from an empty folder. Route-7
+then ran ``make signoff`` at 863d44a, whose stage inputs equal the
+release's by content, on a clean clone with an empty build folder, and
+every database it wrote equals route-6's byte for byte (the GDS and SPEF
+apart from their dates), so one command rebuilds the released database.
 
 The sign-off figures are those of the README's targets table. The margins
 that the top level should know are all hold at FF, and each lies within the
@@ -70,11 +78,6 @@ Open items
 * **Thin hold margins.** The margins above are met, but a top level with
   more skew at the block's pins than its constraints assume can eat them.
   Hold inside the block was not checked in flat timing with the chip.
-* **Early stages from an earlier build.** Stages up to the second ECO round
-  come from route-5's build from an empty folder, whose inputs equal the
-  release's by content. A repeat from an empty folder matched it byte for
-  byte as far as it ran (route-6 record), but no single run went from an
-  empty folder to sign-off on this commit.
 * **Macro feed clock gates.** Their clock pins see 50 to 110 ps of slew at
   TT, within Liberty's limits. No check holds them to the 60 ps of the
   flip-flops (design review, Z4).

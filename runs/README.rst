@@ -176,6 +176,18 @@ means the stage was not reached.
      - 0
      - 18,872 (final, without tie, tap and fill cells)
      - `route-6 <route-6.rst>`_
+   * - route-7
+     - 863d44a (RTL of route-4), clean clone, empty build folder
+     - ``make signoff`` from nothing to GDS and sign-off at eight threads:
+       SIGNOFF PASS, 27 checks; every database equals route-6's byte for byte
+     - +9.6 in sign-off
+     - 0
+     - ``func`` +19.1 / +3.2 ps, ``shift`` +19.1 / +1.33 ps, output hold
+       in ``shift`` +0.13 ps at FF (sign-off, SS / FF)
+     - 0
+     - 0
+     - 18,872 (final, without tie, tap and fill cells)
+     - `route-7 <route-7.rst>`_
    * - eco-1
      - the flow's example design ``gcd``
      - ECO with extraction in its own session and in a separate run,

@@ -12,7 +12,8 @@ AHB-Lite slave on `hclk` and the steering port on `steer_clk`.
 ![Routed layout of run route-6: macros grey, flip-flops blue, clock-tree cells red, hold buffers purple, other buffers green, other cells tan](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.tcl` from the final database
-of run route-6 (commit 71c42ad, after the three ECO stages, with fill).
+of run route-6 (commit 71c42ad, after the ECO stages, with fill), which
+route-7's final database equals byte for byte.
 
 The design is specified in `doc/specification.rst` (behaviour, arithmetic,
 pipeline, clocks and resets, scan chains, floorplan and clocking, skew plan,
@@ -26,19 +27,22 @@ the release in `doc/release.rst`, and the runs that decided something in
 
 ## Status
 
-The design is **signed off**. Run route-6 is one `make signoff` at commit
-71c42ad, and its verdict is SIGNOFF PASS. `signoff run signoff/bte.toml
---release` at the same commit gave SIGNOFF PASS as well. This is release 1.0.
+The design is **signed off**. Run route-7 is one `make signoff` on a clean
+clone of commit 863d44a with an empty build folder, at eight threads:
+synthesis, every stage to GDS with the four ECO stages, the project's own
+checks and the whole `signoff run signoff/bte.toml --record`. Its verdict
+is SIGNOFF PASS, with 27 checks passing; the lock check found no locked
+copy beside the clone and was not applicable there, and it passes in the
+working checkout. Every database the run wrote equals route-6's byte for
+byte, and its GDS and SPEF differ from route-6's only in their dates
+(`runs/route-7.rst`).
 
-Stages from synthesis up to the second ECO round were built by route-5 from
-an empty build folder at eight threads. Their inputs equal 71c42ad's by
-content, which the stage digests check, so `make signoff` found them current
-and ran the last two ECO stages, the final stage, GDS and every check. A
-repeat from an empty folder at eight threads matched route-5's databases
-byte for byte through detailed routing, but no single run has yet gone
-from an empty folder to sign-off on this commit. `make signoff` at the
-release commit 1e027fb, on the same build, gave SIGNOFF PASS again with
-the same figures.
+Route-6 was the first SIGNOFF PASS, at commit 71c42ad, on stages that
+route-5 had built from an empty folder; `signoff run signoff/bte.toml
+--release` at that commit gave SIGNOFF PASS as well, and that is release
+1.0. The commits after 863d44a change no stage input, constraint, check
+script or sign-off configuration: they add the bump alignment study
+(`make ir-offsets`, run `ir-2`) and the records.
 
 Route-5's two misses were closed by ECO stages on the routed database
 (`runs/route-6.rst`). The clock slew miss came from the global router,
@@ -55,10 +59,10 @@ held off in `shift` (986cf67) is the only one since. The outline that 52%
 utilisation gave for the frozen netlist is a die of 436.320 by 89.370 µm
 (38,994 µm²), and the flow keeps it whatever the netlist.
 
-Every figure below comes from route-6's `make signoff` at 71c42ad: the
+Every figure below comes from route-7's `make signoff` at 863d44a: the
 sign-off run (`--record`, so `runs/signoff.csv` holds its figures) and the
 project's own checks on the final database, judged on wires extracted from
-it.
+it. Route-6's run gave the same figures.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -87,10 +91,6 @@ it.
 
 ## Open items
 
-* **One run from an empty folder.** The signed-off database reuses
-  route-5's early stages, equal by content. A repeat from an empty folder
-  matched them byte for byte through detailed routing, and a single `make signoff` from an empty folder on this commit
-  is still to be run.
 * **Thin hold margins.** Hold at FF is met with +0.13 ps on an AHB output in
   `shift`, +1.33 ps in `shift` and +3.2 ps in `func`, each within the 10 ps
   of hold uncertainty that the constraints add. Flat timing with the chip
@@ -118,11 +118,14 @@ it.
   branch, so a missing reset behind a condition can go unseen.
 * **Scan exit.** The three resets are asserted together, so a reset released
   one cycle early is not caught (design review X1).
-* **Design review** items X2 to X5, Y1 to Y4 and Z1 to Z5 stand open as
-  `doc/design_review.rst` lists them.
+* **Design review** items X2, X3, X5, Y1 to Y4 and Z1 to Z5 stand open as
+  `doc/design_review.rst` lists them. X4 (bump alignment) was measured by
+  run ir-2: at most 1.90% with the arrays moved.
 * **CI time.** A dry run of `.ci/run` on a clean clone of 71c42ad (CI=true,
-  empty HOME, twelve cores) passed in 26.4 minutes, against an aim of 20.
-  Synthesis and the placement stages take most of it.
+  empty HOME, twelve cores) passed in 26.4 minutes, and CI at 863d44a in
+  29.1, against an aim of 20. Synthesis, the placement stages and the scan
+  exit simulation, whose Verilator front end runs about five minutes on
+  one core, take most of it.
 
 ## Building and testing
 
