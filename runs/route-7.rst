@@ -1,5 +1,5 @@
 route-7: one make signoff from an empty build folder
-===================================================
+====================================================
 
 Route-7 is the run that the closure asked for: a clean clone of commit
 863d44a, a build folder that held nothing, and ``make signoff`` at eight
