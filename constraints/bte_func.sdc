@@ -154,8 +154,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks steer_clk] -to $core_
 set_false_path -hold -from [get_clocks steer_clk] -to $core_first
 
 # Reset pins
-# core_rst_n and steer_rst_n are asynchronous and reach only synchroniser
-# stages, so their transit is bounded and hold is cut.
+# core_rst_n and steer_rst_n are asynchronous and reach only the stages of
+# the reset synchronisers. Through the synchronisers' clear, each output
+# reaches only registers that take it alone on D (region registers and the
+# partners' synchronisers), never logic ahead of a D or enable pin. The
+# transit to the stages is bounded and hold is cut.
 set reset_stages [crossing_registers *.stage_*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages

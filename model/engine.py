@@ -138,6 +138,10 @@ class Engine:
         self.marked_words = 0
         self.latest = {}
 
+        # frame-time steps of timestamp[47:23] up to each line, four at most a line
+        self.time_steps = []
+        self.measurement_origin = [0] * CANDIDATES
+
         # pending marks survive core_rst_n and are unknown at power-up
         self.pending = [None] * CANDIDATES
         self.staging = None
@@ -256,6 +260,12 @@ class Engine:
     def step(self, line):
         cycle = len(self.reset_history)
         self.reset_history.append(line.reset_n)
+        eighth = line.timestamp >> 23
+        step = 0
+        if cycle:
+            step = min((eighth - self.last_eighth) % (1 << 25), 4)
+        self.last_eighth = eighth
+        self.time_steps.append((self.time_steps[-1] if cycle else 0) + step)
         edge = cycle + 1
         if self.in_reset(edge):
             if not self.in_core_reset:
@@ -457,6 +467,7 @@ class Engine:
             return
         sinr, delay_residual, doppler_residual = frame.read["measurement"]
         self.measurement[candidate] = arith.measurement_bits(sinr, delay_residual, doppler_residual, context.time)
+        self.measurement_origin[candidate] = frame.start
         self.meas_valid |= 1 << candidate
         self.log_write(("meas", candidate), self.edge)
         self.log_write(("valid", candidate), self.edge)
@@ -490,7 +501,10 @@ class Engine:
         doppler_residual = arith.to_signed(bits >> 16, 16)
         time = (bits >> 32) & 0xFFFF
         age = max(arith.to_signed(ranking["now"] - time, 16), 0)
-        if age > self.max_age:
+        # four steps of timestamp[47:23] since segment 0, counted up to the line before the previous one
+        origin = self.measurement_origin[row]
+        expired = self.time_steps[self.edge - 2] - self.time_steps[origin - 1] >= 4
+        if expired or age > self.max_age:
             self.meas_valid &= ~(1 << row)
             self.log_write(("valid", row), self.edge)
             return

@@ -775,11 +775,96 @@ def ranker():
     at(frame_start[17] - 600, read_state)
     at(quiet(17), clear_in_flight)
     at(end + 300, read_after_clear)
-    run.simulate(end + 300)
+    end = pause_phases(run, end + 1000)
+    run.simulate(end + 600)
     if not engine.bypasses:
         raise CaseError("no ranker read met a measurement write in the same cycle")
     return run
 
+
+def pause_phases(run, line):
+    """Beams 5 to 7 leave measurements behind while the frame time moves on by 8,192-unit steps, then by 40,000 units."""
+    program = run.program
+    beams = [5, 6, 7]
+    first = {5: 9, 6: 10, 7: 11}
+    later = {5: 12, 6: 13, 7: 14}
+    gains = {beam: run.random.randrange(4, 16) << 8 | run.random.randrange(96, 160) << 16 for beam in beams}
+
+    # constant Doppler and delay, so that every frame of a candidate measures alike
+    satellites = {}
+    for candidate in range(9, 15):
+        satellites[candidate] = run.satellite(candidate, doppler=(0, 0, 0),
+                                              delay=(run.random.randrange(0, 128 * 256), 0, 0))
+    for beam in beams:
+        scene = run.scenes[beam]
+        scene.freeze_noise()
+        scene.sigma_noise = 250
+        scene.paths = [Path(satellites[first[beam]], 600), Path(satellites[later[beam]], 600)]
+
+    def frames(line, count):
+        for _ in range(count):
+            for _ in range(8):
+                for slot, beam in enumerate(beams):
+                    run.burst(line + 24 * slot, beam)
+                line += 96
+        return line
+
+    def at(cycle, function):
+        run.hook(cycle - 40, lambda: (program.wait(cycle), function()))
+
+    def setup():
+        program.write(MAX_AGE, 0xFFFF)
+        for candidate in range(9, 15):
+            run.load(satellites[candidate], bias=40 * candidate)
+        for beam in beams:
+            program.write(beam_register(beam), first[beam] | gains[beam])
+
+    def read_state():
+        program.read(MEAS_VALID)
+        for index in range(8):
+            program.read(best_register(index))
+
+    def serve(pairs):
+        def write():
+            for beam, candidate in pairs.items():
+                program.write(beam_register(beam), candidate | gains[beam])
+        return write
+
+    def shorten_age():
+        program.write(MAX_AGE, 16)
+
+    # candidates 9 to 11, then 10 and 11 left behind at frame time T
+    at(line, setup)
+    line = frames(line + 16000, 6)
+    at(line + 200, read_state)
+    at(line + 600, serve({6: 13, 7: 14}))
+    line = frames(line + 1000, 6)
+    at(line + 200, read_state)
+
+    # three steps: age about 24,600 units, ranked under MAX_AGE 0xFFFF
+    line += 1000
+    for _ in range(3):
+        run.jumps.append((line, 1 << 23))
+        line += 300
+    line = frames(line + 200, 4)
+    at(line + 200, read_state)
+
+    # a fourth step: expired whatever MAX_AGE, where a 16-bit age would read as negative
+    line += 1000
+    run.jumps.append((line, 1 << 23))
+    line = frames(line + 300, 4)
+    at(line + 200, read_state)
+
+    # 9 left behind, then one step of 40,000 units against MAX_AGE 16
+    at(line + 600, serve({5: 12}))
+    at(line + 800, shorten_age)
+    line = frames(line + 1000, 6)
+    at(line + 200, read_state)
+    line += 1000
+    run.jumps.append((line, 40000 << 10))
+    line = frames(line + 300, 4)
+    at(line + 200, read_state)
+    return line
 
 ENTRY = {0: 0, 1: 2, 2: 4, 3: 6}
 

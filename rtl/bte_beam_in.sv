@@ -56,7 +56,9 @@ module bte_beam_in (
   output logic         sums_probe,
   output logic [4:0]   sums_candidate,
   output logic [15:0]  sums_time,
+  output logic [2:0]   sums_lag,
   output logic [2:0]   measure_generation,
+  output logic [2:0]   time_step,
 
   output logic         frame_read,
   output logic         frame_dropped,
@@ -84,6 +86,22 @@ module bte_beam_in (
     port_delta_el  <= beam_delta_el;
     port_timestamp <= demod_timestamp;
   end
+
+  // Steps of timestamp[47:23], up to four an edge
+  // Measurements age by these steps between passes, so that a pause of the
+  // stream longer than the 16-bit frame time can still expire them. A step
+  // backwards counts as four.
+  logic [24:0] time_delta;
+
+  assign time_delta = demod_timestamp[47:23] - port_timestamp[47:23];
+
+  always_ff @(posedge clk) begin
+    time_step <= time_delta > 25'd4 ? 3'd4 : time_delta[2:0];
+  end
+
+  function automatic logic [2:0] lag_add(input logic [2:0] lag, input logic [2:0] step);
+    return 4'(lag) + 4'(step) > 4'd4 ? 3'd4 : lag + step;
+  endfunction
 
   // Symmetric clamp
   function automatic logic [11:0] symmetric(input logic [11:0] value);
@@ -148,6 +166,7 @@ module bte_beam_in (
   logic [15:0] context_time [8];
   logic        context_probe [8];
   logic [2:0]  context_generation [8];
+  logic [2:0]  context_lag [8];
   logic        context_invalid [8];
 
   logic [4:0]  predicted_candidate;
@@ -166,6 +185,15 @@ module bte_beam_in (
       context_time[port_index]       <= port_timestamp[25:10];
       context_probe[port_index]      <= pred_probe[port_index];
       context_generation[port_index] <= generation[3*predicted_candidate +: 3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int beam = 0; beam < 8; beam++) begin
+      if (frame_start && port_index == 3'(beam))
+        context_lag[beam] <= '0;
+      else
+        context_lag[beam] <= lag_add(context_lag[beam], time_step);
     end
   end
 
@@ -369,6 +397,7 @@ module bte_beam_in (
   logic [15:0] read_time;
   logic        read_probe;
   logic [2:0]  read_generation;
+  logic [2:0]  read_lag;
   logic [23:0] read_step;
   logic        collision;
 
@@ -386,6 +415,10 @@ module bte_beam_in (
     end else if (collision) begin
       read_invalid <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_lag <= lag_add(read_accept ? context_lag[burst_beam] : read_lag, time_step);
   end
 
   // NCO start at F + 8
@@ -420,6 +453,7 @@ module bte_beam_in (
   logic [4:0]  held_candidate;
   logic [15:0] held_time;
   logic [2:0]  held_generation;
+  logic [2:0]  held_lag;
   logic [2:0]  sums_generation;
 
   always_ff @(posedge clk) begin
@@ -431,6 +465,11 @@ module bte_beam_in (
       held_time       <= read_time;
       held_generation <= read_generation;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_lag <= lag_add(readout[11] ? read_lag : held_lag, time_step);
+    sums_lag <= lag_add(readout[24] ? held_lag : sums_lag, time_step);
   end
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,8 @@ module bte_combine #(
   input  logic                sums_probe,
   input  logic [4:0]          sums_candidate,
   input  logic [15:0]         sums_time,
+  input  logic [2:0]          sums_lag,
+  input  logic [2:0]          time_step,
   // The low four bits of every lane but the prompt are dropped by the >>> 4.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [20*LANES-1:0] lane_i,
@@ -43,6 +45,7 @@ module bte_combine #(
   output logic                meas_valid,
   output logic [4:0]          meas_candidate,
   output logic [47:0]         meas_data,
+  output logic [2:0]          meas_lag,
 
   output logic                active
 );
@@ -175,8 +178,13 @@ module bte_combine #(
 
   // Frame context for the measurement
   logic [15:0] held_time;
+  logic [2:0]  held_lag;
   logic [4:0]  held_candidate;
   logic        held_invalid;
+
+  function automatic logic [2:0] lag_add(input logic [2:0] lag, input logic [2:0] step);
+    return 4'(lag) + 4'(step) > 4'd4 ? 3'd4 : lag + step;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (frame_stage[23]) begin
@@ -184,6 +192,11 @@ module bte_combine #(
       held_candidate <= sums_candidate;
       held_invalid <= sums_invalid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_lag <= lag_add(frame_stage[23] ? sums_lag : held_lag, time_step);
+    meas_lag <= lag_add(frame_stage[37] ? held_lag : meas_lag, time_step);
   end
 
   // East-bound chain

@@ -10,6 +10,8 @@ module bte_ranker (
   input  logic [4:0]   meas_candidate,
   input  logic [47:0]  meas_data,
   input  logic [2:0]   meas_generation,
+  input  logic [2:0]   meas_lag,
+  input  logic [2:0]   time_step,
   input  logic [7:0]   handover_enable,
   input  logic [7:0]   probe,
   input  logic [39:0]  serving,
@@ -65,6 +67,8 @@ module bte_ranker (
   logic [2:0]  meas_count;
   logic        pass_start;
   logic [15:0] now;
+  logic [2:0]  write_lag;
+  logic [2:0]  lag [32];
 
   // Pass reads
   logic        pass_reading;
@@ -90,6 +94,7 @@ module bte_ranker (
   logic               row_valid;
   logic [63:0]        row_data;
   logic               row_flag;
+  logic               row_expired;
   logic [4:0]         row_candidate;
   logic               row_last;
   logic               term_valid;
@@ -99,6 +104,7 @@ module bte_ranker (
   logic [15:0]        term_age;
   logic               term_too_old;
   logic               term_flag;
+  logic               term_expired;
   logic               term_usable;
   logic [4:0]         term_candidate;
   logic               term_last;
@@ -194,6 +200,23 @@ module bte_ranker (
       sram_write_data[63:48] <= mem_wdata[63:48];
       sram_mask_measurement <= 1'b0;
       sram_mask_configuration <= 1'b1;
+    end
+  end
+
+  // Frame-time steps since each measurement's segment 0
+  // A measurement four steps old is expired whatever its 16-bit age, because
+  // its age may have wrapped. The clock gate opens on every step.
+  function automatic logic [2:0] lag_add(input logic [2:0] value, input logic [2:0] step);
+    return 4'(value) + 4'(step) > 4'd4 ? 3'd4 : value + step;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    write_lag <= lag_add(meas_valid ? meas_lag : write_lag, time_step);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int candidate = 0; candidate < 32; candidate++) begin
+      lag[candidate] <= lag_add(meas_kept && sram_write_row == 5'(candidate) ? write_lag : lag[candidate], time_step);
     end
   end
 
@@ -335,6 +358,7 @@ module bte_ranker (
     row_candidate <= read_row_operated;
     row_last <= read_row_operated == 5'd31;
     row_flag <= measurement_valid[read_row_operated];
+    row_expired <= lag[read_row_operated] == 3'd4;
     if (read_pass_operated) begin
       if (read_merge_operated)
         row_data <= {sram_rdata[63:48], sram_write_data[47:0]};
@@ -357,13 +381,14 @@ module bte_ranker (
     term_delay <= row_data[15] ? 8'd0 - row_data[15:8] : row_data[15:8];
     term_age <= now - row_data[47:32];
     term_flag <= row_flag;
+    term_expired <= row_expired;
     term_usable <= row_data[63] && row_flag;
     term_candidate <= row_candidate;
     term_last <= row_last;
   end
 
   // A negative age counts as 0
-  assign term_too_old = !term_age[15] && term_age > max_age;
+  assign term_too_old = term_expired || (!term_age[15] && term_age > max_age);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -27,7 +27,7 @@ module bte_steer_port (
 );
 
   localparam int CORE_CLEAR_DELAY = 12;
-  localparam int STEER_CLEAR_DELAY = 2;
+  localparam int STEER_CLEAR_DELAY = 3;
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
@@ -60,7 +60,7 @@ module bte_steer_port (
   logic       write_entry;
   logic       word_lost;
   logic [3:0] write_pointer_at_reset;
-  logic [1:0] held_count_delay;
+  logic [8:0] held_count_delay;
   logic [3:0] held_lost;
 
   // Steer side
@@ -85,10 +85,8 @@ module bte_steer_port (
   assign core_partner_reset = !steer_reset_seen_n;
   assign core_blocked = rst || core_partner_reset;
 
-  // The age counts edges of the asynchronously asserted reset, so the first
-  // count may land one edge late, which only lengthens the delay.
   always_ff @(posedge core_clk) begin
-    if (core_rst_sync_n)
+    if (!rst)
       core_reset_age <= '0;
     else if (core_reset_age != 4'(CORE_CLEAR_DELAY))
       core_reset_age <= core_reset_age + 4'd1;
@@ -124,11 +122,13 @@ module bte_steer_port (
   end
 
   // Core side: lost words
-  // The words held at a steer reset are counted two cycles after it is seen,
-  // when the last read pointer move before the reset has come through its
-  // synchroniser, and before the steer side clears its pointer.
+  // The words held at a steer reset are counted nine cycles after it is seen.
+  // The steer side can still read on the two edges after its pin falls, and
+  // that pointer move needs 1 ns and two stages to get here, while the
+  // cleared pointer leaves four steer_clk edges after the reset is
+  // registered, 12.8 ns after the pin at the earliest.
   assign word_lost = word_valid && !rst && (core_partner_reset || fifo_full);
-  assign held_lost = held_count_delay[1] ? write_pointer_at_reset - read_pointer_synced : 4'd0;
+  assign held_lost = held_count_delay[8] ? write_pointer_at_reset - read_pointer_synced : 4'd0;
 
   always_ff @(posedge core_clk) begin
     core_partner_reset_previous <= core_partner_reset;
@@ -138,7 +138,7 @@ module bte_steer_port (
     if (rst)
       held_count_delay <= '0;
     else
-      held_count_delay <= {held_count_delay[0], core_partner_reset && !core_partner_reset_previous};
+      held_count_delay <= {held_count_delay[7:0], core_partner_reset && !core_partner_reset_previous};
   end
 
   always_ff @(posedge core_clk) begin
@@ -174,7 +174,7 @@ module bte_steer_port (
   assign steer_partner_reset = !core_reset_seen_n;
 
   always_ff @(posedge steer_clk) begin
-    if (steer_rst_sync_n)
+    if (!steer_reset)
       steer_reset_age <= '0;
     else if (steer_reset_age != 2'(STEER_CLEAR_DELAY))
       steer_reset_age <= steer_reset_age + 2'd1;
@@ -189,10 +189,11 @@ module bte_steer_port (
     .q   (write_pointer_gray_synced)
   );
 
-  // Reads stop on the synchroniser output, a cycle ahead of the region
-  // register, so no word leaves after the pin has been seen. A read enable
-  // caught mid-assertion can only upset the pointers that the reset clears.
-  assign read_entry = write_pointer_gray_synced != read_pointer_gray_cross && steer_rst_sync_n && !steer_reset && !steer_partner_reset;
+  // Reads stop on the region register, so that the asynchronous assertion of
+  // the synchroniser output reaches no D or enable pin. The edge that
+  // registers the reset can still deliver a word, whole, and it counts as
+  // delivered.
+  assign read_entry = write_pointer_gray_synced != read_pointer_gray_cross && !steer_reset && !steer_partner_reset;
 
   always_ff @(posedge steer_clk) begin
     if (steer_clear) begin

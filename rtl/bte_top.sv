@@ -210,7 +210,9 @@ module bte_top #(
   logic         sums_probe;
   logic [4:0]   sums_candidate;
   logic [15:0]  sums_time;
+  logic [2:0]   sums_lag;
   logic [2:0]   measure_generation;
+  logic [2:0]   time_step;
 
   bte_beam_in u_beam_in (
     .clk                (core_clock),
@@ -256,7 +258,9 @@ module bte_top #(
     .sums_probe         (sums_probe),
     .sums_candidate     (sums_candidate),
     .sums_time          (sums_time),
+    .sums_lag           (sums_lag),
     .measure_generation (measure_generation),
+    .time_step          (time_step),
     .frame_read         (frame_read),
     .frame_dropped      (frame_dropped),
     .short_burst        (short_burst),
@@ -615,6 +619,7 @@ module bte_top #(
   logic        meas_valid;
   logic [4:0]  meas_candidate;
   logic [47:0] meas_data;
+  logic [2:0]  meas_lag;
 
   bte_clock_gate u_gate_combine (
     .clk         (core_clock),
@@ -634,6 +639,8 @@ module bte_top #(
     .sums_probe     (sums_probe),
     .sums_candidate (sums_candidate),
     .sums_time      (sums_time),
+    .sums_lag       (sums_lag),
+    .time_step      (time_step),
     .lane_i         (lane_i),
     .lane_q         (lane_q),
     .prompt_half_i  (prompt_half_i),
@@ -655,6 +662,7 @@ module bte_top #(
     .meas_valid     (meas_valid),
     .meas_candidate (meas_candidate),
     .meas_data      (meas_data),
+    .meas_lag       (meas_lag),
     .active         (combine_active)
   );
 
@@ -793,7 +801,7 @@ module bte_top #(
   bte_clock_gate u_gate_ranker (
     .clk         (core_clock),
     .enable      (ranker_active || meas_valid || candidate_request || (|beam_written)
-                  || (|valid_clear) || reset_configuration),
+                  || (|valid_clear) || (|time_step) || reset_configuration),
     .test_enable (scan_enable),
     .gated_clk   (ranker_clock)
   );
@@ -805,6 +813,8 @@ module bte_top #(
     .meas_candidate     (meas_candidate),
     .meas_data          (meas_data),
     .meas_generation    (measure_generation),
+    .meas_lag           (meas_lag),
+    .time_step          (time_step),
     .handover_enable    (handover_enable),
     .probe              (probe),
     .serving            (serving),
