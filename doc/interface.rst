@@ -342,7 +342,7 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
    * - 0x014
      - ``PENDING``
      - RO
-     - 0
+     - unknown at power-up, kept by ``core_rst_n``
      - [31:0] ephemeris set pending, per candidate
    * - 0x018
      - ``MEAS_VALID``
@@ -384,10 +384,11 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``BEST[i]``, i = 0 to 7
      - RO
      - 0
-     - [4:0] candidate, [7] entry valid, [25:8] score, signed
+     - [4:0] candidate, [7] entry valid, [25:8] score, signed. An entry
+       beyond the list reads as 0.
 
-Every register returns to its reset value with ``core_rst_n``. Only the AHB
-front end is reset by ``ahb_hresetn``.
+Every register except ``PENDING`` returns to its reset value with
+``core_rst_n``. Only the AHB front end is reset by ``ahb_hresetn``.
 
 
 Where requests meet
@@ -420,6 +421,10 @@ Where requests meet
      - AHB low-word read against a measurement write between the low and
        the high read
      - the high read returns the latched half, so the row never tears
+   * - candidate state, one row
+     - a pass's age clear against a measurement written after the pass read
+       the row
+     - the new measurement keeps its valid flag
    * - segment store, one entry
      - combine read against a spill write
      - never in the same cycle; a write to the beam under readout makes
@@ -428,6 +433,11 @@ Where requests meet
      - AHB write against frame start
      - the serving candidate is read by the ephemeris request at segment
        0, so a write takes effect from the second frame after it
+   * - ``BEAM[b]``
+     - AHB write against a pass end
+     - a write during the checks may miss the serving read but forgets the
+       last request, so the pass can raise a request for the candidate that
+       the write named
    * - ``CONTROL`` probe bit
      - AHB write against frame start
      - latched at segment 0 with the frame context
@@ -435,6 +445,11 @@ Where requests meet
      - AHB write against use
      - used as they stand when the frame reaches the monopulse unit and
        loop filter
+   * - ``RANK_CONFIG``, ``MAX_AGE``
+     - AHB write against a pass
+     - ``MAX_AGE``, dop_shift and delay_weight are used as each row is
+       scored, and ``HYSTERESIS`` as each beam is checked, so a write during
+       a pass can apply to part of it
    * - counters
      - AHB clear against increment in the same cycle
      - the clear wins

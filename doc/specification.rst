@@ -273,15 +273,19 @@ gains ``kp`` and ``ki`` (8-bit unsigned, from ``BEAM`` registers) and error
 A held loop (weak or invalid frame, or probe) uses ``e`` = 0 and leaves
 ``integ`` unchanged. Every frame that is read by the combine gives a steering
 word ``{beam, corr_az, corr_el}``, except a probe frame, which gives none.
+A probe frame gives no steering word, even when it is invalid.
 
 Probe frames let software measure a candidate that no beam serves. The probe
 bit is latched with the prediction request, like the serving candidate, so
 the frames that use the probed candidate's prediction are exactly the probe
-frames. Software sets the beam's probe bit and serving candidate in one write
-sequence, waits for the beam's next two frames (the first evaluates the
-prediction, the second measures), and restores both. The steering words of
-that beam pause for one frame, and the loop is held, and handover checks skip
-the beam while its probe bit is set.
+frames. Software sets the beam's probe bit before it writes the probed
+candidate into the serving candidate register, waits for the beam's next two
+frames (the first evaluates the prediction, the second measures), and
+restores the serving candidate before it clears the probe bit. A request
+that falls between the two writes then gives a probe frame of the beam's
+usual candidate rather than a steered frame of the probed one. The steering
+words of that beam pause for one frame, and the loop is held, and handover
+checks skip the beam while its probe bit is set.
 
 Ephemeris
 ~~~~~~~~~
@@ -327,11 +331,14 @@ segment 0. With ``>>`` and ``>>>`` rounding towards minus infinity:
 
 and the prediction table entry of beam ``b`` becomes ``{ready, c, probe,
 doppler, delay}``. After reset every entry holds ready 0, candidate 0 and
-zeros. An evaluation takes at most 16 cycles. A request that arrives while an
-evaluation is running waits in a single buffer with its beam, timestamp,
-candidate and probe bit, and a later request replaces it, so the replaced
-beam keeps its prediction. Full bursts are 16 cycles apart, so this happens
-only with short bursts.
+zeros. An evaluation starts in the cycle of its request, or in the cycle after
+the running one ends, and holds the unit for 16 cycles. A request that arrives
+while an evaluation is running waits in a single buffer with its beam,
+timestamp, candidate and probe bit, and a later request replaces it, so the
+replaced beam keeps its prediction. The segment 0 requests of full bursts are
+at least 16 cycles apart, so with full bursts no request waits. Only short
+bursts make a request wait (up to 15 cycles) or let a later request replace a
+waiting one.
 
 The commit of row ``4c`` over AHB sets candidate ``c``'s pending mark and the
 commit of row ``4c + 3`` clears it, so software rewrites a set in row order.
@@ -366,9 +373,11 @@ with a strictly lower score, so ties keep ascending candidate order, and
 whatever falls off the eighth place is lost. A read of a row in the cycle in
 which the measurement of that row is written returns the new measurement.
 
-When the pass ends, the list is copied to the ``BEST`` registers and each beam
-``b`` whose handover enable bit is set and whose probe bit is clear is checked
-in ascending order:
+Counted from the edge M of the eighth measurement write, the list is complete
+on edge M+38. On that edge it is copied to the ``BEST`` registers and the
+serving, handover enable and probe bits are read. Each beam ``b`` whose
+handover enable bit is set and whose probe bit is clear is then checked in
+ascending order:
 
 * ``best`` is the first list entry whose candidate no other beam's serving
   register names.
@@ -378,11 +387,10 @@ in ascending order:
 * A request equal to the last one raised for the beam is not repeated. A write
   to the beam's ``BEAM`` register forgets the last request.
 
-Requests leave on the north port one per cycle, ``demod_handover_valid`` high
-for one cycle, in beam order. Serving and enable registers are read when the
-pass ends. Software answers a request by writing the new serving candidate,
-which takes effect from the beam's second frame after the write (see `Frame
-context`_).
+Requests leave on the north port one per cycle in beam order, the first on
+edge M+51, each with ``demod_handover_valid`` high for one cycle. Software
+answers a request by writing the new serving candidate, which takes effect
+from the beam's second frame after the write (see `Frame context`_).
 
 Measurement valid flags are cleared by reset, by a write of the candidate's
 configuration, by ``MEAS_VALID`` writes and by a pass that finds them too
@@ -391,6 +399,7 @@ write or a ``MEAS_VALID`` clear advances. A frame latches its candidate's
 generation at segment 0, and its measurement is discarded if the generation
 has moved on by the write (a clear in the cycle of the write counts), so a
 measurement taken under an old configuration never sets the flag again. A
+discarded measurement writes nothing and does not count towards a pass. A
 newly enabled candidate is therefore never ranked on stale or power-up
 contents, unless software clears one candidate eight times within a frame.
 
@@ -400,7 +409,8 @@ Pipeline and pointing latency
 
 Let E be the ``core_clk`` edge that registers the last triple of a beam's
 segment 7 at the port, and W the edge that writes that segment into the
-segment store. Every slice writes on the same edge, because samples, chips,
+segment store. For a burst cut short, E is the edge that registers the triple
+that cuts it. Every slice writes on the same edge, because samples, chips,
 the segment address and the NCO terms reach every slice through the same
 number of register stages.
 
@@ -445,7 +455,7 @@ number of register stages.
 
 The read of all eight segments after W keeps the read port away from the
 write of segment 7. A frame whose W comes less than 16 cycles after the W of
-the previous frame that was read is dropped and counted in
+the previous frame that was read, of any beam, is dropped and counted in
 ``FRAMES_DROPPED``. Full bursts are at least 16 cycles apart, so this happens
 only with short bursts. A segment write to the beam under readout during
 W+1 to W+8 makes that frame invalid.
@@ -488,8 +498,9 @@ Memories and access order
 The engine has priority on every port. An AHB access waits for a cycle in
 which the engine does not use the port it needs. With bursts of 16 triples
 the engine leaves at least half of every port's cycles free, so an access
-waits a few cycles at most. A stream of very short bursts can keep the pilot
-port busy, and AHB then waits until the stream pauses. A
+waits a few cycles at most, except a candidate-state read, which can wait for
+a ranker pass (32 ``core_clk`` cycles). A stream of very short bursts can keep
+the pilot port busy, and AHB then waits until the stream pauses. A
 read in the same cycle as a write to the same row of the candidate state
 returns the new data, for the ranker and for AHB alike. The AHB write port of
 the candidate state writes only the configuration bits, and the engine only
@@ -615,6 +626,15 @@ Reset behaviour of each domain alone:
   side blocks (at most three ``steer_clk`` edges), and the rest are discarded.
   Memories and ephemeris pending marks keep their contents, and measurement
   valid flags are cleared.
+  At the ports, a measurement write or a handover request can still come on
+  the first ``core_clk`` edge after ``core_rst_n`` falls, and none comes from
+  the second edge on. After ``core_rst_n`` rises, the first triple taken is
+  the one registered on the third ``core_clk`` edge. The synchroniser output
+  rises on the second edge and reaches the AHB side two ``hclk`` edges later,
+  so an address phase up to about 9 ns after the first ``core_clk`` edge that
+  follows the rise (1 ns plus two ``hclk`` periods) can still get ERROR. A
+  pin that changes close to a ``core_clk`` edge can move each of these one
+  edge later.
 * ``steer_rst_n``: the outputs go low and the FIFO is emptied. The words that
   it held and every word that the loop filter produces while the core side
   is blocked are counted in ``STEER_WORDS_LOST``. The engine runs on.

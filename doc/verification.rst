@@ -33,8 +33,8 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 195,000 core cycles and
-6.1 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 242,000 core cycles and
+7.7 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
 runs, so new stimulus goes at the end of an existing run.
 
 .. list-table::
@@ -105,7 +105,12 @@ runs, so new stimulus goes at the end of an existing run.
        ``BEST`` registers are read after the first pass, whose list is empty.
        The last transfer before beam 1's first suppressed repeat reads
        ``CONTROL``, whose address bits [4:2] are those of ``BEAM[1]``.
-     - 26,500
+       A tail on beams 5 to 7 leaves two candidates behind while the frame
+       time steps by 8,192 units three times (still ranked under
+       ``MAX_AGE`` 0xFFFF, age about 24,600) and a fourth time (expired,
+       where a 16-bit age reads as negative), then leaves one behind across
+       a step of 40,000 units under ``MAX_AGE`` 16.
+     - 73,400
    * - ``reset_core``
      - ``core_rst_n`` for 200 and 40 cycles in mid-traffic with a word in the
        FIFO, transfers before, during and across both edges, a write and
@@ -304,23 +309,17 @@ Model conventions
 Where the specification leaves a detail open, the model takes the reading
 below, and the cases avoid depending on it where they can.
 
-* A short burst is spilled 13 cycles after the triple that cuts it, and its
-  steering word carries E = W - 13.
-* The drop rule compares the W of a frame with the W of the last frame read
-  by the combine, of any beam.
-* The probe bit is read with the serving candidate at the ephemeris request,
-  so a probe takes effect from the second frame after the ``CONTROL`` write.
-  Handover checks use the ``CONTROL`` probe bit at the end of the pass.
-* An evaluation holds the ephemeris unit for 16 cycles, and a buffered
-  request starts in the cycle after, so a request that arrives 1 to 15 cycles
-  after the running one waits.
-* A measurement discarded for its clear generation does not count towards the
-  eighth write that starts a pass, and leaves its row unchanged. The
-  ``ranker`` run ends before the next pass, so it holds either way.
 * The age clear of a pass applies whether or not the candidate is enabled.
-* An empty ``BEST`` entry reads as zero.
 * Pending marks are unknown until row ``4c + 3`` is written, and ``PENDING``
   is only checked once all 32 are known.
 * A transfer to an address in 0x050 to 0x05C answers ERROR.
+* The model ends a pass on edge M+34 and sends its requests from M+35, where
+  the design copies ``BEST`` on M+38 and sends the first request on M+51
+  (specification, Ranker). The testbench checks each request's beam,
+  candidate and order, not its edge, and the model's windows for
+  ``HYSTERESIS``, the serving registers and the last request end before the
+  design's. A case that wrote one of them between the two ends could pass
+  the model's timing check and still disagree with the design. This gap is
+  open.
 * The ``reset_ahb`` run is built twice. The first build finds the ranker pass
   that the ninth pulse is placed against, and the traffic is the same in both.

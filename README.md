@@ -89,7 +89,7 @@ it. Route-6's run gave the same figures.
 |---|---|---|---|
 | triples per cycle | at least 1.0 | 1.0 (bench `workload`) | met |
 | pointing update interval | at most 1,024 cycles | 1,024 | met |
-| pointing latency | at most 40 ns | 36.5 ns | met |
+| pointing latency | at most 40 ns | 36.5 ns, the worst word of bench `workload` at its one `steer_clk` phase (33.4 to 37.6 ns over all phases by the specification's count, not measured) | met |
 | bench, gate simulation, coverage, mutants | pass | all pass; 27 of 30 mutants caught (the 3 survivors below) | met |
 | equivalence, structure, crossings, `rtl`, power | pass | pass | met |
 | cells at synthesis (sign-off `size`) | at most 150,000 | 147,937 | met, 2,063 to spare |
