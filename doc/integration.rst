@@ -72,7 +72,13 @@ between the functional clocks to time.
 ``core_rst_n`` and ``steer_rst_n`` are asynchronous, and each is released
 through a synchroniser in its own domain. They reach only the synchroniser
 stages, which the block's constraints bound by a 1.0 ns ``set_max_delay``
-from the pin with hold cut, so they carry no budget against a clock.
+from the pin with hold cut, so they carry no budget against a clock. Each
+synchroniser output asserts with its pin, and it feeds only registers that
+take it alone on D (the region registers and the partner domains'
+synchronisers), so no path from a reset pin reaches logic ahead of a
+functional D or enable pin. The flow's constraint check lists every path
+from the two pins through the synchronisers' clear and fails on any other
+endpoint.
 ``ahb_hresetn`` is synchronous and must be released on an ``hclk`` edge
 within the AHB input budget. Each reset must be held for at least the length
 below, which covers the crossing clear delays and the partner side seeing
@@ -104,7 +110,9 @@ Each domain can be reset alone while the others run:
 Port budgets
 ------------
 
-Every ``beam_`` and ``demod_`` input goes straight into a register, and every
+Every ``beam_`` and ``demod_`` input goes straight into a register, except
+that ``demod_timestamp[47:23]`` also feeds a 25-bit step count ahead of its
+own register, and every
 output comes straight from one. A budget counts from the mean clock arrival
 at the block's registers of that clock, not from the clock pin. An input
 budget is how late the signal may arrive after that edge, and an output

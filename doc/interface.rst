@@ -191,7 +191,9 @@ Each steering word is presented for exactly one ``steer_clk`` cycle with
 ``steer_valid`` high, and words leave in the order in which the loop filter
 made them, at most one a cycle. ``steer_azimuth`` and ``steer_elevation`` are
 the corrections of the loop filter in the array controller's units. The
-outputs are low while ``steer_clk`` logic is in reset, and between words
+outputs are low while ``steer_clk`` logic is in reset (from the second
+``steer_clk`` edge after ``steer_rst_n`` falls, or the third if the first
+edge takes the fall inside its setup window), and between words
 ``steer_beam``, ``steer_azimuth`` and ``steer_elevation`` hold the last word.
 
 Handover port
@@ -338,7 +340,9 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``MAX_AGE``
      - RW
      - 0x0000_0010
-     - [15:0] oldest measurement ranked, in units of 1,024 cycles
+     - [15:0] oldest measurement ranked, in units of 1,024 cycles. A
+       measurement is expired 24,576 to 32,768 units after its frame
+       whatever this value
    * - 0x014
      - ``PENDING``
      - RO

@@ -361,8 +361,20 @@ candidate's age is ``now - time_i`` as a signed 16-bit value, a negative age
 counting as 0. Candidate ``i`` is eligible when its configuration enable bit
 (``[63]``) is set, its measurement valid flag is set, and its age is at most
 ``MAX_AGE``. A candidate whose age exceeds ``MAX_AGE`` has its valid flag
-cleared by the pass, so a measurement never comes back when the frame time
-wraps. The score is the 18-bit signed value::
+cleared by the pass.
+
+The 16-bit age wraps once more than 32,768 frame-time units pass between
+two passes, which a pause of the beam stream or a step of
+``demod_timestamp`` can cause. Each frame therefore also counts the steps of
+``timestamp[47:23]`` (8,192 frame-time units each) from the timestamp
+registered with its first triple of segment 0, up to four. A step of more
+than four counts as four, and so does a step backwards. The count travels
+with the measurement and is kept for each candidate, and a candidate whose
+count has reached four is too old whatever its age. The count is taken up to
+the timestamp registered on the edge before the pass reads the row. A
+measurement is therefore expired between 24,576 and 32,768 units after its
+segment 0, even if ``MAX_AGE`` is larger, and never comes back when the
+frame time wraps. The score is the 18-bit signed value::
 
    score = 16*sinr + bias - (|dop_res| >> dop_shift) - delay_weight*|delay_res|
 
@@ -578,8 +590,8 @@ of reset. Then:
    crossing state synchronously.
 #. A side that is itself in reset clears its own crossing state only after its
    reset has been asserted for a fixed number of its own cycles, long enough
-   for the partner to have blocked: 12 ``core_clk`` cycles, 2 ``steer_clk``
-   cycles, 1 ``hclk`` cycle.
+   for the partner to have blocked: 12 ``core_clk`` cycles, 3 ``steer_clk``
+   cycles, 1 ``hclk`` cycle, counted from the region register.
 
 So the flags and pointers stay steady until the live side has stopped looking
 at them, and both sides come out of reset cleared. The held address, data and
@@ -606,7 +618,7 @@ FIFO entry registers are never reset.
      - 12
      - 3
      - 4
-     - the core side blocking (three core edges) before the 2-cycle clear
+     - the core side blocking (three core edges) before the 3-cycle clear
        delay ends, and the output registers clearing
    * - ``ahb_hresetn``
      - 12 ns
@@ -637,7 +649,16 @@ Reset behaviour of each domain alone:
   edge later.
 * ``steer_rst_n``: the outputs go low and the FIFO is emptied. The words that
   it held and every word that the loop filter produces while the core side
-  is blocked are counted in ``STEER_WORDS_LOST``. The engine runs on.
+  is blocked are counted in ``STEER_WORDS_LOST``. The engine runs on. Reads
+  stop on the region register, because the synchroniser output asserts with
+  the pin and must reach no D or enable pin through logic. The first
+  ``steer_clk`` edge after the fall (the second, if the first takes the fall
+  inside its setup window) can therefore still present a word, whole, and it
+  counts as delivered. The outputs are low from the edge after that. The
+  core side counts the held words nine ``core_clk`` cycles after it sees the
+  reset, once that last read has crossed, and the steering side clears its
+  read pointer on the fourth edge after its region register, which is at
+  least 12.8 ns after the fall.
 * ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
   core side copies the address, data and direction of a request when it takes
   it, and carries the access out whole, so a write is done whole or not at
@@ -655,7 +676,8 @@ pipeline) and one each on the combine's measurement stage, the monopulse unit
 with the loop filter, the ranker, the ephemeris unit and the NCO, each enabled
 while its unit has work, an AHB access to its memory is pending, or its
 region reset is asserted, so that AHB accesses reach the gated macros and
-synchronous resets take effect. The clock-tree stage clones each gate into the trunk taps
+synchronous resets take effect. The ranker's gate also opens on every step of
+``timestamp[47:23]``, so that the candidates' step counts never miss one. The clock-tree stage clones each gate into the trunk taps
 that its sinks occupy (see Floorplan and clocking). A gated unit must still see every
 event addressed to it: the enable is asserted at least one cycle before it.
 
