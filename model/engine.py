@@ -140,6 +140,7 @@ class Engine:
 
         # frame-time steps of timestamp[47:23] up to each line, four at most a line
         self.time_steps = []
+        self.line_timestamps = []
         self.measurement_origin = [0] * CANDIDATES
 
         # pending marks survive core_rst_n and are unknown at power-up
@@ -265,6 +266,7 @@ class Engine:
         if cycle:
             step = min((eighth - self.last_eighth) % (1 << 25), 4)
         self.last_eighth = eighth
+        self.line_timestamps.append(line.timestamp)
         self.time_steps.append((self.time_steps[-1] if cycle else 0) + step)
         edge = cycle + 1
         if self.in_reset(edge):
@@ -475,7 +477,8 @@ class Engine:
         self.measurements += 1
         if self.measurements == 8:
             self.measurements = 0
-            self.start_pass(self.edge, context.time)
+            # the frame time registered at the port on the edge before
+            self.start_pass(self.edge, (self.line_timestamps[self.edge - 2] >> 10) & 0xFFFF)
 
     # ranker
 

@@ -648,6 +648,11 @@ def ranked_score(engine, candidate, rank):
 
 
 def ranker():
+    first = ranker_run()
+    return ranker_run((7 - first.held_count) % 8)
+
+
+def ranker_run(held=0):
     run = Run("ranker", seed=404)
     program = run.program
     engine = run.engine
@@ -775,14 +780,14 @@ def ranker():
     at(frame_start[17] - 600, read_state)
     at(quiet(17), clear_in_flight)
     at(end + 300, read_after_clear)
-    end = pause_phases(run, end + 1000)
+    end = pause_phases(run, end + 1000, held)
     run.simulate(end + 600)
     if not engine.bypasses:
         raise CaseError("no ranker read met a measurement write in the same cycle")
     return run
 
 
-def pause_phases(run, line):
+def pause_phases(run, line, held=0):
     """Beams 5 to 7 leave measurements behind while the frame time moves on by 8,192-unit steps, then by 40,000 units."""
     program = run.program
     beams = [5, 6, 7]
@@ -864,6 +869,44 @@ def pause_phases(run, line):
     run.jumps.append((line, 40000 << 10))
     line = frames(line + 300, 4)
     at(line + 200, read_state)
+
+    # beam 5's frame spans another step of 40,000 units while beams 6 and 7
+    # start frames, then only 6 and 7 go on, so the pass finds 12 expired
+    line += 1000
+    for _ in range(4):
+        run.burst(line, 5)
+        line += 24
+    run.jumps.append((line + 100, 40000 << 10))
+    line += 200
+    for _ in range(4):
+        for slot, beam in enumerate(beams):
+            run.burst(line + 24 * slot, beam)
+        line += 96
+    for _ in range(6 * 8 - 4):
+        run.burst(line, 6)
+        run.burst(line + 24, 7)
+        line += 96
+    at(line + 200, read_state)
+
+    # beam 5's frame is held open across a step of 40,000 units while beams
+    # 6 and 7 measure, and its write is the eighth of a pass; the first build
+    # finds how many writes the pass still needs, and ages count from the
+    # frame time at the port, not from the held frame's
+    line += 1000
+    run.hook(line, lambda: setattr(run, "held_count", run.engine.measurements))
+    for _ in range(4):
+        run.burst(line, 5)
+        line += 24
+    run.jumps.append((line + 100, 40000 << 10))
+    line += 200
+    for frame in range(held):
+        for _ in range(8):
+            run.burst(line, 6 + frame % 2)
+            line += 24
+    for _ in range(4):
+        run.burst(line, 5)
+        line += 24
+    at(line + 400, read_state)
     return line
 
 ENTRY = {0: 0, 1: 2, 2: 4, 3: 6}
@@ -1045,8 +1088,8 @@ def reset_steer():
     fifo, _ = planned_events(run)
 
     # each pulse placed against one FIFO write, from well before it to after the word left
-    pulses = [(-12000, 30000), (-6000, 12800), (-2500, 13000), (-400, 12800), (700, 20000), (2900, 12800),
-              (5100, 45000), (8300, 12800), (11900, 16000), (16000, 100000)]
+    pulses = [(-12000, 30000), (-6000, 16000), (-2500, 16200), (-400, 16000), (700, 20000), (2900, 16000),
+              (5100, 45000), (8300, 16000), (11900, 19200), (16000, 100000)]
     words = [edge for edge in fifo if edge > start + 1300]
     for index, (offset, length) in enumerate(pulses):
         word = words[3 * index]
@@ -1122,7 +1165,7 @@ def reset_ahb_run(passes=None):
 
 
 def reset_minimum():
-    run = Run("reset_minimum", seed=808, initial_reset=(16, 12800, 12000))
+    run = Run("reset_minimum", seed=808, initial_reset=(16, 16000, 12000))
     program = run.program
     start = standard_setup(run, [0, 1, 2, 3])
     spare = unused_pilot(run, 20, 8)
@@ -1134,7 +1177,7 @@ def reset_minimum():
     words = [edge for edge in fifo if edge > start + 1300]
     for index, offset in enumerate(range(-9600, 13600, 800)):
         begin = words[index] * 1000 + offset
-        run.steer_reset(begin, begin + 12800)
+        run.steer_reset(begin, begin + 16000)
 
     # ahb_hresetn at its minimum, at steps through one transfer and its handshake
     begin = start + 100
@@ -1186,7 +1229,7 @@ def reset_minimum():
         last = first + 16
         cut_traffic(run, last - 3, end + 16)
         run.core_reset(first, last)
-        run.steer_reset(first * 1000 + steer_offset, first * 1000 + steer_offset + 12800)
+        run.steer_reset(first * 1000 + steer_offset, first * 1000 + steer_offset + 16000)
         run.ahb_reset(first * 1000 + ahb_offset, first * 1000 + ahb_offset + 12000)
         program.wait(first - 10)
         program.write(CONTROL, 0)

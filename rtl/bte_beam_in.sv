@@ -59,6 +59,7 @@ module bte_beam_in (
   output logic [2:0]   sums_lag,
   output logic [2:0]   measure_generation,
   output logic [2:0]   time_step,
+  output logic [15:0]  frame_time,
 
   output logic         frame_read,
   output logic         frame_dropped,
@@ -98,6 +99,8 @@ module bte_beam_in (
   always_ff @(posedge clk) begin
     time_step <= time_delta > 25'd4 ? 3'd4 : time_delta[2:0];
   end
+
+  assign frame_time = port_timestamp[25:10];
 
   function automatic logic [2:0] lag_add(input logic [2:0] lag, input logic [2:0] step);
     return 4'(lag) + 4'(step) > 4'd4 ? 3'd4 : lag + step;

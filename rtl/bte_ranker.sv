@@ -12,6 +12,7 @@ module bte_ranker (
   input  logic [2:0]   meas_generation,
   input  logic [2:0]   meas_lag,
   input  logic [2:0]   time_step,
+  input  logic [15:0]  frame_time,
   input  logic [7:0]   handover_enable,
   input  logic [7:0]   probe,
   input  logic [39:0]  serving,
@@ -243,9 +244,11 @@ module bte_ranker (
       meas_count <= meas_count + 3'd1;
   end
 
+  // The pass ages rows against the frame time at the port, not against the
+  // eighth measurement, whose frame may have been held open for any time.
   always_ff @(posedge clk) begin
     if (pass_start)
-      now <= sram_write_data[47:32];
+      now <= frame_time;
   end
 
   // Pass reads, one row a cycle from the cycle after the eighth write

@@ -213,6 +213,7 @@ module bte_top #(
   logic [2:0]   sums_lag;
   logic [2:0]   measure_generation;
   logic [2:0]   time_step;
+  logic [15:0]  frame_time;
 
   bte_beam_in u_beam_in (
     .clk                (core_clock),
@@ -261,6 +262,7 @@ module bte_top #(
     .sums_lag           (sums_lag),
     .measure_generation (measure_generation),
     .time_step          (time_step),
+    .frame_time         (frame_time),
     .frame_read         (frame_read),
     .frame_dropped      (frame_dropped),
     .short_burst        (short_burst),
@@ -815,6 +817,7 @@ module bte_top #(
     .meas_generation    (measure_generation),
     .meas_lag           (meas_lag),
     .time_step          (time_step),
+    .frame_time         (frame_time),
     .handover_enable    (handover_enable),
     .probe              (probe),
     .serving            (serving),

@@ -631,7 +631,7 @@ class ResetModel:
 # stays exactly 12 ns.
 CLOCK_PERIODS = {"core_clk": 1.0, "hclk": 4.0, "steer_clk": 3.2}
 GRID = 16.0
-RESETS = {"core_rst_n": ("core_clk", 16.0), "steer_rst_n": ("steer_clk", 12.8), "ahb_hresetn": ("hclk", 12.0)}
+RESETS = {"core_rst_n": ("core_clk", 16.0), "steer_rst_n": ("steer_clk", 16.0), "ahb_hresetn": ("hclk", 12.0)}
 SYNCHRONISED = ("core_rst_n", "steer_rst_n")
 RESET_FALL = -4.25
 MODE_FALL = 0.25

@@ -45,7 +45,7 @@ module bte_xprop_tb;
   localparam real SteerPhase   = 0.3;
   localparam real CoreResetNs  = 16.0;
   localparam real AhbResetNs   = 12.1;
-  localparam real SteerResetNs = 12.8;
+  localparam real SteerResetNs = 16.0;
   localparam real LimitNs      = 20000.0;
   localparam int  DrainCycles  = 300;
 
