@@ -88,7 +88,7 @@ the reset (specification, Resets).
 reset            minimum  ``core_clk``  ``hclk``  ``steer_clk``
 ===============  =======  ============  ========  =============
 ``core_rst_n``   16 ns    16 cycles     4         5
-``steer_rst_n``  12.8 ns  12 cycles     3         4
+``steer_rst_n``  16 ns    16 cycles     4         5
 ``ahb_hresetn``  12 ns    12 cycles     3         3
 ===============  =======  ============  ========  =============
 

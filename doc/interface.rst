@@ -340,9 +340,10 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``MAX_AGE``
      - RW
      - 0x0000_0010
-     - [15:0] oldest measurement ranked, in units of 1,024 cycles. A
-       measurement is expired 24,576 to 32,768 units after its frame
-       whatever this value
+     - [15:0] oldest measurement ranked (unsigned), in units of 1,024
+       cycles. A measurement is expired at the latest 32,768 units after
+       its segment 0, and can be from 24,577 units on, even if this value
+       is larger
    * - 0x014
      - ``PENDING``
      - RO

@@ -356,25 +356,31 @@ Ranker
 A pass starts after every eighth measurement write since reset or the previous
 pass. It reads the 32 candidate rows in ascending order, one a cycle, starting
 with the cycle after that write, and measurement writes during a pass count
-towards the next. ``now`` is the frame time of the eighth measurement, and a
-candidate's age is ``now - time_i`` as a signed 16-bit value, a negative age
-counting as 0. Candidate ``i`` is eligible when its configuration enable bit
-(``[63]``) is set, its measurement valid flag is set, and its age is at most
-``MAX_AGE``. A candidate whose age exceeds ``MAX_AGE`` has its valid flag
+towards the next. ``now`` is the frame time ``timestamp[25:10]`` registered
+at the port on the edge before the eighth write, and a candidate's age is
+``now - time_i`` as a signed 16-bit value, a negative age counting as 0.
+Candidate ``i`` is eligible when its configuration enable bit (``[63]``) is
+set, its measurement valid flag is set, and its age is at most ``MAX_AGE``
+(unsigned). A candidate whose age exceeds ``MAX_AGE`` has its valid flag
 cleared by the pass.
 
-The 16-bit age wraps once more than 32,768 frame-time units pass between
-two passes, which a pause of the beam stream or a step of
-``demod_timestamp`` can cause. Each frame therefore also counts the steps of
-``timestamp[47:23]`` (8,192 frame-time units each) from the timestamp
-registered with its first triple of segment 0, up to four. A step of more
-than four counts as four, and so does a step backwards. The count travels
-with the measurement and is kept for each candidate, and a candidate whose
-count has reached four is too old whatever its age. The count is taken up to
-the timestamp registered on the edge before the pass reads the row. A
-measurement is therefore expired between 24,576 and 32,768 units after its
-segment 0, even if ``MAX_AGE`` is larger, and never comes back when the
-frame time wraps. The score is the 18-bit signed value::
+A 16-bit age wraps once a measurement is more than 32,768 frame-time units
+old, which a pause of the beam stream, a frame held open or a step of
+``demod_timestamp`` can cause between passes. Each frame therefore also
+counts the steps of ``timestamp[47:23]`` (8,192 frame-time units each) from
+the timestamp registered with its first triple of segment 0, up to four. The
+step on each edge is the difference of that field from the edge before,
+modulo 2\ :sup:`25`, so its rollover counts as one. A step of more than four
+counts as four, and so does a step backwards. The count travels with the
+frame and then with the candidate's measurement, and every register that
+holds one is clocked on every step. A candidate whose count has reached
+four, counted up to the timestamp registered on the edge before the pass
+reads its row, is too old whatever its age. A measurement is therefore
+expired more than 24,576 and at most 32,768 units after its segment 0, even
+if ``MAX_AGE`` is larger. Any measurement whose count is below four is less
+than 32,768 units older than ``now``, so its age never wraps. A step
+backwards within one 8,192-unit step gives a negative age, which counts as
+0. The score is the 18-bit signed value::
 
    score = 16*sinr + bias - (|dop_res| >> dop_shift) - delay_weight*|delay_res|
 
@@ -554,8 +560,9 @@ Crossings
 There are two. AHB requests reach ``core_clk`` by a four-phase handshake
 (request flag, acknowledge flag) whose address, data and response registers
 are held while the flags cross. Steering words reach ``steer_clk`` through an
-eight-entry FIFO with Gray pointers. Flags and pointers cross through two-flop
-``bte_sync`` stages, with a 1.0 ns ``set_max_delay`` and the hold check cut.
+eight-entry FIFO with Gray pointers. Flags, pointers and each side's
+synchronised reset into its partner cross through two-flop ``bte_sync``
+stages, with a 1.0 ns ``set_max_delay`` and the hold check cut.
 
 Resets
 ~~~~~~
@@ -591,7 +598,11 @@ of reset. Then:
 #. A side that is itself in reset clears its own crossing state only after its
    reset has been asserted for a fixed number of its own cycles, long enough
    for the partner to have blocked: 12 ``core_clk`` cycles, 3 ``steer_clk``
-   cycles, 1 ``hclk`` cycle, counted from the region register.
+   cycles, 1 ``hclk`` cycle, counted from the region register. The steering
+   side thus clears its read pointer on the fourth ``steer_clk`` edge after
+   its region register is set. On a steering reset the core side keeps the
+   write pointer it had on the first edge that sees the reset, and counts the
+   held words from that copy, so its own clear does not lose them.
 
 So the flags and pointers stay steady until the live side has stopped looking
 at them, and both sides come out of reset cleared. The held address, data and
@@ -614,12 +625,15 @@ FIFO entry registers are never reset.
      - 12-cycle crossing clear delay, two sync stages and the region register;
        the AHB side and the steering side seeing it
    * - ``steer_rst_n``
-     - 12.8 ns
-     - 12
-     - 3
+     - 16 ns
+     - 16
      - 4
-     - the core side blocking (three core edges) before the 3-cycle clear
-       delay ends, and the output registers clearing
+     - 5
+     - the core side blocking (three core edges) and counting the held
+       words before the 3-cycle clear delay ends, the output registers
+       clearing, and a whole ``steer_clk`` cycle between the cleared read
+       pointer and the synchroniser's release, even when both pin edges
+       fall inside a setup window
    * - ``ahb_hresetn``
      - 12 ns
      - 12
@@ -656,9 +670,9 @@ Reset behaviour of each domain alone:
   inside its setup window) can therefore still present a word, whole, and it
   counts as delivered. The outputs are low from the edge after that. The
   core side counts the held words nine ``core_clk`` cycles after it sees the
-  reset, once that last read has crossed, and the steering side clears its
-  read pointer on the fourth edge after its region register, which is at
-  least 12.8 ns after the fall.
+  reset, once that last read has crossed and before the cleared read
+  pointer arrives, which leaves the steering side at least 12.8 ns after
+  the fall.
 * ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
   core side copies the address, data and direction of a request when it takes
   it, and carries the access out whole, so a write is done whole or not at

@@ -119,7 +119,7 @@ runs, so new stimulus goes at the end of an existing run.
        finished.
      - 16,000
    * - ``reset_steer``
-     - Ten ``steer_rst_n`` pulses of 12.8 to 100 ns, from 12 ns before a FIFO
+     - Ten ``steer_rst_n`` pulses of 16 to 100 ns, from 12 ns before a FIFO
        write to 16 ns after it, each followed by a write and read-back and a
        check of ``STEER_WORDS_LOST``.
      - 11,600
