@@ -870,23 +870,31 @@ def pause_phases(run, line, held=0):
     line = frames(line + 300, 4)
     at(line + 200, read_state)
 
-    # beam 5's frame spans another step of 40,000 units while beams 6 and 7
-    # start frames, then only 6 and 7 go on, so the pass finds 12 expired
-    line += 1000
-    for _ in range(4):
-        run.burst(line, 5)
-        line += 24
-    run.jumps.append((line + 100, 40000 << 10))
-    line += 200
-    for _ in range(4):
-        for slot, beam in enumerate(beams):
-            run.burst(line + 24 * slot, beam)
-        line += 96
-    for _ in range(6 * 8 - 4):
-        run.burst(line, 6)
-        run.burst(line + 24, 7)
-        line += 96
-    at(line + 200, read_state)
+    # frames held open across a step of 40,000 units while other beams start
+    # theirs: beams 0 to 5 against 6 and 7, then 6 and 7 against 5, each
+    # followed by frames of the other beams only, so that the passes find the
+    # held measurements expired
+    def held_open(held_beams, starting_beams):
+        nonlocal line
+        line += 1000
+        for _ in range(4):
+            for slot, beam in enumerate(held_beams):
+                run.burst(line + 24 * slot, beam)
+            line += 24 * len(held_beams)
+        run.jumps.append((line + 100, 40000 << 10))
+        line += 200
+        for _ in range(4):
+            for slot, beam in enumerate(held_beams + starting_beams):
+                run.burst(line + 24 * slot, beam)
+            line += 24 * len(held_beams + starting_beams)
+        for _ in range(4 + 8 * 5):
+            for slot, beam in enumerate(starting_beams):
+                run.burst(line + 24 * slot, beam)
+            line += max(96, 24 * len(starting_beams))
+        at(line + 200, read_state)
+
+    held_open([0, 1, 2, 3, 4, 5], [6, 7])
+    held_open([6, 7], [0, 1, 2, 3, 4, 5])
 
     # beam 5's frame is held open across a step of 40,000 units while beams
     # 6 and 7 measure, and its write is the eighth of a pass; the first build
