@@ -774,3 +774,119 @@ read 19.1 ps at TT on extracted wires. Z4 stays open until a routed run of
 the final feed: route-8's macro pins read at most 41.3 ps and every gate
 clock pin but two at most 60 ps, the two of slice 2's macro reading 75.1 ps
 with the earlier feed that ran 40 µm across to it.
+
+Review of the measurement ageing and steering reset changes
+-----------------------------------------------------------
+
+Two defects were mended after release 1.0. A measurement's 16-bit age
+wrapped once more than 32,768 frame-time units passed without a pass, and
+the steering reset synchroniser's output, which asserts with the pin,
+reached the D and enable pins of the steering port through logic. The
+mend counts each frame's steps of ``timestamp[47:23]`` and expires a
+measurement at four, stops steering reads on the region register, and
+counts the held words later (specification, Ranker and Resets). A reviewer
+who had only the requirements and the changed specification worked cases
+through those sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``now`` came from the eighth measurement's frame, which can be held
+       open for any time. With beam 0's segment 0 at frame time 0 and the
+       beam stalled for 40,000 units, a candidate measured at 39,990 reads
+       as 25,546 units old and is cleared, and with a 20,000-unit stall a
+       measurement 20,010 units old reads as 10 and is ranked.
+     - defect
+     - Take ``now`` from the frame time at the port.
+     - ``now`` is ``timestamp[25:10]`` registered on the edge before the
+       eighth write (58daf7a). The ``ranker`` run holds beam 5's frame open
+       across a step of 40,000 units as the eighth write of a pass; the
+       design before the change reads ``MEAS_VALID`` 0 there, where 0x6000
+       is expected
+   * - V2
+     - The text opened only the ranker's clock gate on a step. A count held
+       in a frame context or in the combine behind a closed gate would miss
+       a step, and a count of three at 32,768 units would let a wrapped age
+       rank.
+     - defect
+     - Say where every count is held and what clocks it.
+     - specification, Ranker: every register that holds a count is clocked
+       on every step. The contexts and readout registers run on
+       ``core_clk``, the combine holds a count only while a frame is in it
+       and its gate is open, and the ranker's gate opens on each step and
+       each measurement. The ``ranker`` run holds frames of every beam open
+       across a step while others start theirs, which catches a count reset
+       by another beam's frame start (a mutant that survived the first
+       version of the run)
+   * - V3
+     - The rollover of ``timestamp[47:23]`` and steps backwards were not
+       defined: buckets 10, 12, 11 give four under a per-edge reading and
+       one under a difference reading.
+     - ambiguity
+     - Define the step.
+     - specification, Ranker: the step is taken on each edge, modulo
+       2\ :sup:`25`, so the rollover counts one and a step backwards four.
+       A step backwards within one 8,192-unit step gives a negative age,
+       which counts as 0. No run steps the timestamp backwards
+   * - V4
+     - The ``MAX_AGE`` row said a measurement is expired "whatever this
+       value", which reads as if ``MAX_AGE`` had no effect below 24,576, and
+       it did not say whether the compare is signed.
+     - ambiguity
+     - Reword.
+     - interface, ``MAX_AGE``: unsigned, and a measurement is expired at the
+       latest 32,768 units after its segment 0 and can be from 24,577 units
+       on
+   * - V5
+     - Rule 2 has a side clear its crossing state while it sees its
+       partner's reset, so a core side that cleared its write pointer at
+       once would count no held words nine cycles later.
+     - defect in the text
+     - Say what the count uses.
+     - specification, Resets: the core side counts from the copy of its
+       write pointer taken on the first edge that sees the steering reset,
+       which the design has always kept. The ``reset_steer`` and
+       ``reset_minimum`` runs check ``STEER_WORDS_LOST`` after every pulse
+   * - V6
+     - "3 ``steer_clk`` cycles" and "the fourth edge after its region
+       register" could be read as two different clear edges, and a clear
+       one edge earlier reaches the core side before the latest count.
+     - ambiguity
+     - State the edge once.
+     - specification, Resets: the read pointer is cleared on the fourth
+       ``steer_clk`` edge after the region register is set
+   * - V7
+     - At the old 12.8 ns minimum, with the fall inside the setup window of
+       one edge and the rise inside that of another, the synchroniser
+       releases on the same edge that clears the read pointer. The core
+       side can see the release a cycle before the cleared pointer, take a
+       stale pointer of 8 against its cleared write pointer for a full
+       FIFO, and count a word as lost.
+     - defect
+     - A longer minimum, or a release that waits for the clear.
+     - the minimum is 16 ns (5 ``steer_clk`` cycles), which puts a whole
+       ``steer_clk`` cycle between the clear and the release. The runs, the
+       four-state bench and the scan exit simulation use it. The race
+       itself needs delays, so no zero-delay run shows it
+   * - V8
+     - The text bound flags and pointers by 1.0 ns but did not name the
+       partner-reset synchronisers, on whose transit the count's margin
+       (about 1.8 ns) rests.
+     - ambiguity
+     - Name them.
+     - specification, Crossings: each side's synchronised reset into its
+       partner is among the 1.0 ns crossings, which the constraints bound
+       at every first stage
+
+The reviewer checked and found sound: one step is 8,192 frame-time units,
+expiry falls between 24,577 and 32,768 units with every step counted, nine
+``core_clk`` cycles leave about 2.8 ns after the last read has crossed, and
+a clear on the fourth edge reaches the core side at least 1.7 ns after the
+latest count.

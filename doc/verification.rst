@@ -33,8 +33,8 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 242,000 core cycles and
-7.7 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 260,000 core cycles and
+8.2 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
 runs, so new stimulus goes at the end of an existing run.
 
 .. list-table::
@@ -109,8 +109,12 @@ runs, so new stimulus goes at the end of an existing run.
        time steps by 8,192 units three times (still ranked under
        ``MAX_AGE`` 0xFFFF, age about 24,600) and a fourth time (expired,
        where a 16-bit age reads as negative), then leaves one behind across
-       a step of 40,000 units under ``MAX_AGE`` 16.
-     - 73,400
+       a step of 40,000 units under ``MAX_AGE`` 16. Frames of every beam are
+       then held open across a step while other beams start theirs, and a
+       last frame held open across a step is the eighth write of a pass (the
+       run is built twice to place it), whose ages must count from the
+       port's frame time.
+     - 91,000
    * - ``reset_core``
      - ``core_rst_n`` for 200 and 40 cycles in mid-traffic with a word in the
        FIFO, transfers before, during and across both edges, a write and
