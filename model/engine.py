@@ -504,9 +504,9 @@ class Engine:
         doppler_residual = arith.to_signed(bits >> 16, 16)
         time = (bits >> 32) & 0xFFFF
         age = max(arith.to_signed(ranking["now"] - time, 16), 0)
-        # four steps of timestamp[47:23] since segment 0, counted up to the line before the previous one
+        # four steps of timestamp[47:23] since segment 0, counted up to the timestamp registered two edges before
         origin = self.measurement_origin[row]
-        expired = self.time_steps[self.edge - 2] - self.time_steps[origin - 1] >= 4
+        expired = self.time_steps[self.edge - 3] - self.time_steps[origin - 1] >= 4
         if expired or age > self.max_age:
             self.meas_valid &= ~(1 << row)
             self.log_write(("valid", row), self.edge)

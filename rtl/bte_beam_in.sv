@@ -91,13 +91,22 @@ module bte_beam_in (
   // Steps of timestamp[47:23], up to four an edge
   // Measurements age by these steps between passes, so that a pause of the
   // stream longer than the 16-bit frame time can still expire them. A step
-  // backwards counts as four.
+  // backwards counts as four. The contexts add the step as it is found, and
+  // every later holder adds its registered copy one edge later, so a count
+  // passes from a context to the readout registers without an add.
+  logic [24:0] eighth_previous;
   logic [24:0] time_delta;
-
-  assign time_delta = demod_timestamp[47:23] - port_timestamp[47:23];
+  logic [2:0]  step_found;
 
   always_ff @(posedge clk) begin
-    time_step <= time_delta > 25'd4 ? 3'd4 : time_delta[2:0];
+    eighth_previous <= port_timestamp[47:23];
+  end
+
+  assign time_delta = port_timestamp[47:23] - eighth_previous;
+  assign step_found = time_delta > 25'd4 ? 3'd4 : time_delta[2:0];
+
+  always_ff @(posedge clk) begin
+    time_step <= step_found;
   end
 
   assign frame_time = port_timestamp[25:10];
@@ -196,7 +205,7 @@ module bte_beam_in (
       if (frame_start && port_index == 3'(beam))
         context_lag[beam] <= '0;
       else
-        context_lag[beam] <= lag_add(context_lag[beam], time_step);
+        context_lag[beam] <= lag_add(context_lag[beam], step_found);
     end
   end
 
@@ -421,7 +430,7 @@ module bte_beam_in (
   end
 
   always_ff @(posedge clk) begin
-    read_lag <= lag_add(read_accept ? context_lag[burst_beam] : read_lag, time_step);
+    read_lag <= read_accept ? context_lag[burst_beam] : lag_add(read_lag, time_step);
   end
 
   // NCO start at F + 8
