@@ -110,9 +110,7 @@ Each domain can be reset alone while the others run:
 Port budgets
 ------------
 
-Every ``beam_`` and ``demod_`` input goes straight into a register, except
-that ``demod_timestamp[47:23]`` also feeds a 25-bit step count ahead of its
-own register, and every
+Every ``beam_`` and ``demod_`` input goes straight into a register, and every
 output comes straight from one. A budget counts from the mean clock arrival
 at the block's registers of that clock, not from the clock pin. An input
 budget is how late the signal may arrive after that edge, and an output

@@ -374,7 +374,7 @@ modulo 2\ :sup:`25`, so its rollover counts as one. A step of more than four
 counts as four, and so does a step backwards. The count travels with the
 frame and then with the candidate's measurement, and every register that
 holds one is clocked on every step. A candidate whose count has reached
-four, counted up to the timestamp registered on the edge before the pass
+four, counted up to the timestamp registered two edges before the pass
 reads its row, is too old whatever its age. A measurement is therefore
 expired more than 24,576 and at most 32,768 units after its segment 0, even
 if ``MAX_AGE`` is larger. Any measurement whose count is below four is less
