@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Bad inputs for scripts/xprop.sh, scripts/check_cells.tcl and
-# scripts/check_clock.tcl: each must fail with its own message.
+# Bad inputs for scripts/xprop.sh, scripts/check_cells.tcl,
+# scripts/check_clock.tcl and the reset paths of scripts/check_constraints.tcl:
+# each must fail with its own message.
 # Usage: STAGE_INPUT=build/bte/3_5_placed.odb CLOCK_INPUT=build/bte/4_1_clock_tree.odb [SCRATCH=build/check_cases] [RTL_DIR=rtl] tests/cases/checks/run.sh
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -150,6 +151,21 @@ if [[ -n $TREE_INPUT ]]; then
     check_clock STAGE_INPUT="$SCRATCH/hclk_late.odb" CORNER=slow MODE=shift
 else
   echo "CLOCK_INPUT not set: clock tree cases skipped"
+  wrong=$((wrong + 1))
+fi
+
+# Reset paths
+# The check writes its reports under BUILD, so the case is given its own.
+if [[ -n ${STAGE_INPUT:-} ]]; then
+  CASES_DIR=$SCRATCH openroad -no_init -exit -threads "$THREADS" tests/cases/checks/damage_reset.tcl \
+    > "$SCRATCH/damage_reset.log" 2>&1 || { echo "damage_reset.tcl failed ($SCRATCH/damage_reset.log)"; exit 1; }
+  mkdir -p "$SCRATCH/reset_logic/bte/reports"
+  expect_failure reset_logic "steer_rst_n reaches $(sed -n 's/^reset_endpoint //p' "$SCRATCH/reset_cases.txt") (logic)" \
+    env STAGE_INPUT="$SCRATCH/reset_logic.odb" MODE=func BUILD="$SCRATCH/reset_logic" FLOW_HOME="$FLOW_HOME" THREADS="$THREADS" \
+      ASAP7_USE_VT="${ASAP7_USE_VT:-$(sed -n 's/^export ASAP7_USE_VT ?= //p' flow/config.mk)}" \
+      openroad -no_init -exit -threads "$THREADS" scripts/check_constraints.tcl
+else
+  echo "STAGE_INPUT not set: reset cases skipped"
   wrong=$((wrong + 1))
 fi
 
