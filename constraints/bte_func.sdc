@@ -158,7 +158,8 @@ set_false_path -hold -from [get_clocks steer_clk] -to $core_first
 # the reset synchronisers. Through the synchronisers' clear, each output
 # reaches only registers that take it alone on D (region registers and the
 # partners' synchronisers), never logic ahead of a D or enable pin. The
-# transit to the stages is bounded and hold is cut.
-set reset_stages [crossing_registers *.stage_*]
+# transit to the stages is bounded and hold is cut. Synthesis names a reset
+# synchroniser's second stage after its output, rst_n_out.
+set reset_stages [concat [crossing_registers *.stage_*] [crossing_registers *.rst_n_out*]]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n steer_rst_n}] -to $reset_stages
