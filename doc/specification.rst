@@ -375,12 +375,12 @@ counts as four, and so does a step backwards. The count travels with the
 frame and then with the candidate's measurement, and every register that
 holds one is clocked on every step. A candidate whose count has reached
 four, counted up to the timestamp registered two edges before the pass
-reads its row, is too old whatever its age. A measurement is therefore
-expired more than 24,576 and at most 32,768 units after its segment 0, even
-if ``MAX_AGE`` is larger. Any measurement whose count is below four is less
-than 32,768 units older than ``now``, so its age never wraps. A step
-backwards within one 8,192-unit step gives a negative age, which counts as
-0. The score is the 18-bit signed value::
+reads its row, is too old whatever its age. A measurement's count reaches
+four more than 24,576 and at most 32,768 units after its segment 0, so a
+measurement is expired by then even if ``MAX_AGE`` is larger. Any
+measurement whose count is below four is less than 32,768 units older than
+``now``, so its age never wraps. A step of the timestamp backwards that
+stays within one 8,192-unit step gives a negative age, which counts as 0. The score is the 18-bit signed value::
 
    score = 16*sinr + bias - (|dop_res| >> dop_shift) - delay_weight*|delay_res|
 
