@@ -98,7 +98,38 @@ proc eco_round {name repairs {changed ""}} {
       incr removed
     }
   }
-  puts "ECO $name: [dict size $touched] nets to route again, $removed cells removed"
+  # Nets of the neighbours of every new or moved cell go as well. A new cell
+  # can cover the access point of a pin beside it, and the router then stops
+  # with DRT-1231 on a net that was not touched.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {2 * $dbu}]
+  set moved {}
+  dict for {inst_name place} $after {
+    if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne $place
+        || [dict exists $earlier $inst_name]} {
+      lappend moved [[$block findInst $inst_name] getBBox]
+    }
+  }
+  set neighbours 0
+  if {[llength $moved]} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $moved {
+        if {[$box xMax] >= [$near xMin] - $reach && [$box xMin] <= [$near xMax] + $reach
+            && [$box yMax] >= [$near yMin] && [$box yMin] <= [$near yMax]} {
+          incr neighbours
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+              dict set touched [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  puts "ECO $name: [dict size $touched] nets to route again with those of $neighbours cells beside the changed ones, $removed cells removed"
   dict for {net_name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
