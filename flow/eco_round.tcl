@@ -129,6 +129,21 @@ proc eco_round {name repairs {changed ""}} {
       }
     }
   }
+  # Pins that stopped the router in an earlier attempt
+  if {[info exists ::env(ACCESS_PINS)] && [file exists $::env(ACCESS_PINS)]} {
+    set file [open $::env(ACCESS_PINS)]
+    foreach pin_name [split [string trim [read $file]] \n] {
+      if {$pin_name eq ""} continue
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO $name: no cell for pin $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      dict set touched [$net getName] $net
+    }
+    close $file
+  }
   puts "ECO $name: [dict size $touched] nets to route again with those of $neighbours cells beside the changed ones, $removed cells removed"
   dict for {net_name net} $touched {
     set wire [$net getWire]
