@@ -245,6 +245,17 @@ means the stage was not reached.
      - 0 after detailed and ECO routing
      - 18,789 at the end
      - `route-8 <route-8.rst>`_
+   * - route-9
+     - 4acf44b (the ageing and steering reset mends)
+     - detailed routing; the ECO's incremental routing stopped with
+       DRT-1231 on untouched scan-enable pins
+     - +15.1 on extracted wires before the ECO (-6.1 at global route)
+     - 0
+     - ``func`` +4.0, ``shift`` +1.0 on extracted wires before the ECO
+     - 0
+     - 0 after detailed routing
+     - 21,815 after global routing
+     - `route-9 <route-9.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
 holds the main figures of route-6's sign-off run (bench, size, placement,

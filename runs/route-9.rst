@@ -68,3 +68,76 @@ The tree
 Global routing ended with no overflow (21.62% of the resources used). It
 read -102.9 ps of setup before its repair and -6.1 ps after (TNS
 -12.1 ps), hold +5.0 ps, at 21,815 µm² of cells.
+
+Detailed routing took 48 minutes and ended with no violation and no
+antenna violation, with 681,162 µm of wire.
+
+The ECO round
+-------------
+
+The ``shift`` session read +1.0 ps of hold in ``shift`` on extracted wires
+and added three hold buffers. The ``func`` session read the same wires:
+
+::
+
+  worst slack max 15.1
+  worst slack min 4.0
+  Skew plan trim: 0 clock pins
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0033] No hold violations found.
+  ECO 5_3_eco: 6 nets to route again, 0 cells removed
+
+Its incremental routing then stopped two minutes in:
+
+::
+
+  [ERROR DRT-1231] Pin g_slice\[3\].u_correlator.accumulator_q\[0\]\[4\]$_DFF_P_/SE does not have access point
+
+The flop lies 50 µm and more from each of the three new buffers, and none
+of its nets had been touched. A first change rerouted the nets of every
+cell within 2 µm of a new or moved cell as well (139 nets, 67 cells); the
+router stopped on the same pin. The ECO now runs its ``func`` session again,
+up to three times, with the nets of the pins that stopped the router
+rerouted too, and ``ECO_ACCESS_PINS`` can name such pins from the start.
+The rerun of the ECO stage from route-9's routed database was given that
+pin from the start. It routed past that pin and stopped the same way on
+another flop's scan enable, far from any change:
+
+::
+
+  [ERROR DRT-1231] Pin g_slice\[4\].u_derotator.g_lane\[0\].real_partial_second\[5\]$_DFF_P_/SE does not have access point
+  ECO routing: DRT-1231 on g_slice\[4\].u_derotator.g_lane\[0\].real_partial_second\[5\]$_DFF_P_/SE, so the session runs again with their nets rerouted
+
+Both pins are ``SE`` pins of scan flops whose nets the round had not
+touched, which points at the incremental routing of the whole block rather
+than at the changed cells. Route-8's round, with the same stage scripts
+before these changes, routed clean. The second attempt was stopped at the
+end of the session, so route-9 has no ECO database, no final database and
+no sign-off run. The cause is not found.
+
+Unchecked
+---------
+
+Nothing after the routed database was run: the skew plan on extracted
+wires after the ECO, the leaf-driver move, the threshold swaps, the own
+checks of the final database, the scan shift simulation of its netlist and
+the sign-off run. The figures above are from the stage logs.
+
+Stage times
+-----------
+
+Minutes at eight threads, with a CI dry run and mutation runs beside it
+for part of the time:
+
+::
+
+  synthesis                 6
+  floorplan, grid, scan     2
+  3_1_global_place         40
+  3_2 to 3_5                5
+  4_1_clock_tree            6
+  4_2_clock_repair          6
+  4_3_shift_hold            5   (with its func session)
+  5_1_global_route          8
+  5_2_detail_route         48
+  5_3_eco                  stopped (extraction 3, shift 3, func 15 to the router's stop)

@@ -65,11 +65,12 @@ Two RTL mends after release 1.0 (specification, Ranker and Resets):
 Run route-9 is `make signoff` of this RTL from an empty build folder at
 commit 4acf44b (`runs/route-9.rst`). It placed with +3.3 ps of setup at SS,
 built the tree to the plan, routed with no overflow and no DRC violation,
-and then stopped in the ECO's incremental routing with DRT-1231 on a pin
-that the ECO had not touched. The ECO now reroutes the nets of every cell
-beside a changed one (86e58a7); its rerun from the routed database was
-still going when this was written, so route-9 has no final database and
-no sign-off run. Release 1.1 needs one `make signoff` from an empty build
+and then stopped in the ECO's incremental routing with DRT-1231 on the
+scan-enable pin of a flop that the ECO had not touched. The ECO now
+reroutes the nets beside every changed cell and runs its `func` session
+again with the nets of such pins rerouted; a rerun got past that pin and
+stopped the same way on another untouched scan-enable pin. The cause is
+not found, so route-9 has no ECO or final database and no sign-off run. Release 1.1 needs one `make signoff` from an empty build
 folder at one commit of `main`, then the `--release` run and the views.
 
 Release 1.0: run route-7 is one `make signoff` on a clean
@@ -145,9 +146,9 @@ utilisation is 55.7% (waived, below).
 ## Open items
 
 * **Release 1.1 not made.** Route-9 stopped in the ECO's incremental
-  routing (DRT-1231). The fix that reroutes the nets beside every changed
-  cell has not yet completed a run, and no sign-off run has been made on
-  the mended RTL. Issues of the ageing and steering reset mends stay open
+  routing with DRT-1231 on untouched scan-enable pins, twice, and the cause
+  is not found (`runs/route-9.rst`). No sign-off run has been made on the
+  mended RTL. Issues of the ageing and steering reset mends stay open
   until that run passes.
 * **Start utilisation waived.** 55.7% at the start against 52% within 3
   points. The outline is fixed at RTL freeze and the die area is a locked
