@@ -17,38 +17,30 @@ session 5_3_extract flow/extract.tcl STAGE_INPUT=$::env(STAGE_INPUT) SPEF_OUTPUT
 session 5_3_eco_shift flow/eco_shift.tcl STAGE_INPUT=$::env(STAGE_INPUT) STAGE_OUTPUT=$shifted \
   SPEF=$spef CHANGED=$changed
 
-# The router can stop with DRT-1231 on a pin that the round did not touch.
-# The session is then run again with the wires of those pins' nets removed
-# too, up to three times. ECO_ACCESS_PINS can name such pins from the start.
+# The incremental routing can stop with DRT-1231 on a pin of a net that the
+# round did not touch, and rerouting those pins' nets only moved the stop to
+# another such pin (route-9). The session then runs once more with every wire
+# removed, so that the whole block is routed again on the kept guides.
+# ECO_ACCESS_PINS can name pins whose nets are rerouted from the start.
 set access $stages/5_3_eco_access.pins
-set pins {}
+set file [open $access w]
 if {[info exists ::env(ECO_ACCESS_PINS)]} {
-  set file [open $::env(ECO_ACCESS_PINS)]
-  set pins [split [string trim [read $file]] \n]
-  close $file
+  set pins [open $::env(ECO_ACCESS_PINS)]
+  puts -nonewline $file [string trim [read $pins]]
+  close $pins
 }
-for {set attempt 1} {1} {incr attempt} {
-  set file [open $access w]
-  puts -nonewline $file [join $pins \n]
-  close $file
-  if {![catch {session 5_3_eco_func flow/eco_func.tcl STAGE_INPUT=$shifted STAGE_OUTPUT=$::env(STAGE_OUTPUT) \
-        SPEF=$spef CHANGED=$changed ACCESS_PINS=$access} result]} {
-    break
-  }
+close $file
+set arguments [list STAGE_INPUT=$shifted STAGE_OUTPUT=$::env(STAGE_OUTPUT) SPEF=$spef CHANGED=$changed \
+  ACCESS_PINS=$access]
+if {[catch {session 5_3_eco_func flow/eco_func.tcl {*}$arguments ECO_ROUTE_ALL=0} result]} {
   set log [open $stages/logs/5_3_eco_func.log]
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  set stopped [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin]
   close $log
-  set new {}
-  foreach {match pin} $found {
-    if {$pin ni $pins && $pin ni $new} {
-      lappend new $pin
-    }
-  }
-  if {$attempt == 3 || ![llength $new]} {
+  if {!$stopped} {
     error "ECO routing failed: $result"
   }
-  puts "ECO routing: DRT-1231 on [join $new {, }], so the session runs again with their nets rerouted"
-  file copy -force $stages/logs/5_3_eco_func.log $stages/logs/5_3_eco_func_$attempt.log
-  lappend pins {*}$new
+  puts "ECO routing: DRT-1231 on $pin, so the session runs again with every wire routed again"
+  file copy -force $stages/logs/5_3_eco_func.log $stages/logs/5_3_eco_func_incremental.log
+  session 5_3_eco_func flow/eco_func.tcl {*}$arguments ECO_ROUTE_ALL=1
 }
 file delete $spef $shifted

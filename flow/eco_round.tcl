@@ -145,6 +145,16 @@ proc eco_round {name repairs {changed ""}} {
     close $file
   }
   puts "ECO $name: [dict size $touched] nets to route again with those of $neighbours cells beside the changed ones, $removed cells removed"
+  # After a DRT-1231 stop, every signal and clock wire goes and the whole
+  # block is routed again on the guides that global routing keeps.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "ECO $name: every wire removed, [dict size $touched] nets to route again"
+  }
   dict for {net_name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
