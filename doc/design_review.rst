@@ -445,8 +445,10 @@ specification. The others stand open, each with the step that will cover it.
      - run ir-2: sign-off's IR check on route-6's final database with
        both arrays moved 12.5 µm up (VDD from one row: 1.82% on VDD,
        1.32% on VSS), 12.5 µm down (1.16%, 1.69%) and 25 µm across and
-       12.5 µm up (1.90%, 1.37%). All three pass; other alignments and
-       other bump models are not run
+       12.5 µm up (1.90%, 1.37%). Run ir-3 repeated the three on
+       route-10's final database (2.03% and 1.85%, 1.56% and 2.05%, 2.06%
+       and 1.75%). All pass, and other alignments and other bump models
+       are not run
    * - X5
      - The requirement's IR model takes 1.5 mW per SRAM, while ir-1 added
        1.5 mW to the views' own macro power (39.4 mW for ten macros), so
@@ -683,10 +685,11 @@ estimates unless said otherwise.
      - the ECO's ``func`` session trims the skew plan on extracted wires.
        The legs are not trimmed again, since the job is legs that hold
        without it: the clock check measures the ``scan_clk`` spread on the
-       final database. Route-8's tree needed at most one buffer a macro
-       pin and two a leg; on its extracted wires every pin stayed within
-       5.0 ps (SS) and 4.3 ps (FF) with no trim, and the ``scan_clk``
-       spread read 59.7 and 40.5 ps
+       final database. Route-10's tree needed at most one buffer a macro
+       pin and two a leg and landed within 5.1 ps (SS) and 4.9 ps (FF). On
+       its final extracted wires every pin stayed within 11.3 ps (SS) and
+       11.2 ps (FF) with no trim, and the ``scan_clk`` spread read 44.5 and
+       42.8 ps
    * - W3
      - After the last ``shift`` swaps, a ``func`` repair by a threshold swap
        of a scan flop can shorten a scan link back under its hold, and
@@ -705,9 +708,9 @@ estimates unless said otherwise.
      - medium
      - Judge at TT, and move first in the ECO.
      - the clock check holds every sink to 60 ps at TT on extracted wires.
-       On route-8's extracted wires the move stage found its worst
-       flip-flop clock pin at 26.1 ps at SS and moved nothing, and the
-       clock check read 19.1 ps at TT
+       On route-10's extracted wires the move stage found its worst
+       flip-flop clock pin at 32.0 ps at SS and moved nothing, and the
+       clock check read 27.5 ps at TT
    * - W5
      - Seen from the first-level net, the flops have two trunk levels, a
        gate and a leaf tree below them and the macros a feed buffer and a
@@ -731,8 +734,8 @@ estimates unless said otherwise.
      - the macro clock paths now part from the flops' at the first-level
        trunk net, not at the root's input, which shortens the paths that
        OCV applies to. Hold repair at FF and the hold-buffer share (8% at
-       most) cover the rest: on route-8 sign-off's timing read hold at FF
-       at +3.6 ps at worst with 1.60% hold buffers. No margin is planned
+       most) cover the rest: on route-10 sign-off's timing read hold at FF
+       at +2.7 ps at worst with 1.59% hold buffers. No margin is planned
        beyond the repair's, so the item stays open
    * - W7
      - The macro offsets rest on the typical-only macro views and are not
@@ -757,23 +760,27 @@ which is what "at the tree stage" means here, and it fails there as on the
 final database. The legs' 5 ps is counted from the mean of the ``core_clk``
 flops.
 
-The open items of the earlier reviews stand as follows after this work.
-X2 and Y4 are covered by the ``func`` timing after every repair in
-``shift`` (route-8: setup +0.3 ps and hold +10.0 ps after the hold repair
-stage, nothing to repair). X3, Y1 and Y2 are covered by the ``scan_clk``
-spread limit and by the legs taken from trunk taps (route-8's tree: 43.8 ps
-at SS, 31.9 ps at FF). Y3 is done by the change at the muxes. X5 is
-settled from sign-off's own files: its ``ir`` check gave each macro its view's
-power plus 1.5 mW (62.39 mW in all on route-7, 15 mW of it added), not
-1.5 mW in place of the views' power. The drop of a resistive grid only
-falls with every current, so the requirement's case (about 38 mW) lies
-under the 1.24% and 1.42% measured. Z1 to Z3 and Z5 are covered by the leaf
-drivers placed at the tree stage: on route-8 the move stage moved nothing,
-no leaf driver stood outside its flops' box and the worst flip-flop clock pin
-read 19.1 ps at TT on extracted wires. Z4 stays open until a routed run of
-the final feed: route-8's macro pins read at most 41.3 ps and every gate
-clock pin but two at most 60 ps, the two of slice 2's macro reading 75.1 ps
-with the earlier feed that ran 40 µm across to it.
+The open items of the earlier reviews stand as follows after this work,
+with the figures of route-10, the release 1.1 run, on its final extracted
+wires unless another stage is named. X2 and Y4 are covered by the ``func``
+timing after every repair in ``shift`` (setup +0.3 ps and hold +10.0 ps
+after the hold repair stage, nothing to repair). X3, Y1 and Y2 are covered
+by the ``scan_clk`` spread limit and by the legs taken from trunk taps
+(44.5 ps at SS, 42.8 ps at FF, with no leg rebalanced in the ECO). Y3
+is done by the change at the muxes. X5 is settled from sign-off's own
+files: its ``ir`` check gave each macro its view's power plus 1.5 mW
+(62.39 mW in all on route-7, 15 mW of it added), not 1.5 mW in place of
+the views' power. The drop of a resistive grid only falls with every
+current, so the requirement's case (about 38 mW) lies under the drop
+measured (1.67% and 1.88% on route-10). X7 is covered by the macro drivers
+at their pins: every macro clock pin lands within 11.3 ps of the plan at
+SS and 11.2 ps at FF with no trim. Z1 to Z3 and Z5 are covered by the leaf
+drivers placed at the tree stage: the move stage moved nothing, no leaf
+driver stood outside its flops' box and the worst flip-flop clock pin read
+27.5 ps at TT. Z4 is covered by the macro feeds from the nearer
+first-level net and the clock check's limit on every sink: every clock-gate
+clock pin reads at most 44.4 ps and every macro clock pin at most 41.2 ps
+at TT in both modes. X1, W6 and W8 stay open.
 
 Review of the measurement ageing and steering reset changes
 -----------------------------------------------------------

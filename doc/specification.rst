@@ -254,7 +254,7 @@ bits by ``>>> 4``:
    r     = floor(131072 / (256 + idx))                    256 to 512
    e     = clamp(num*r >>> (m - 4), -32768, 32767)       left shift when m < 4
 
-``e`` is Re(ΔΣ*)/|Σ|² in units of 2^-13. When ``den`` is below
+``e`` is ``Re(ΔΣ*)/|Σ|²`` in units of 2\ :sup:`-13`. When ``den`` is below
 ``POWER_THRESHOLD`` (or zero) the frame is weak: both errors are 0 and the loop
 is held.
 
@@ -713,7 +713,7 @@ one flop at most:
      - flops per chain
    * - 0 to 13
      - ``core_clk``
-     - 978 or 979
+     - 990 or 991
    * - 14
      - ``hclk``
      - 89
@@ -934,7 +934,9 @@ crossings' maximum delays among it, without removing the ``shift`` buffers)
 and hold where either went negative, and fails if either stays negative.
 The ECO stage does the same in its one round: hold in ``shift`` first, then
 the ``func`` repairs, on the same extracted wires, and one incremental
-routing of every net that either changed. The threshold swaps for the hold
+routing of every net that either changed. When that routing stops on a pin
+without an access point, the round routes the whole block again on the
+guides of global routing. The threshold swaps for the hold
 left in ``shift`` after that are followed by ``func`` timing on the same
 wires, which fails the stage if setup or hold is negative, since a repair
 there could undo a swap and nothing times ``shift`` after it. No path

@@ -62,7 +62,8 @@ $(HANDOFF)/bte_top_%.lib $(HANDOFF_WORK)/bte_top_%_ports.txt &: $(HANDOFF_WORK)/
 
 # Skew plan with the offsets measured on the hand-off parasitics. A fault of
 # the clock check is a finding of the design, not of the hand-off, so the
-# table is written either way and gives each corner's verdict.
+# table is written either way, and the line that writes it gives each
+# corner's verdict.
 $(HANDOFF)/bte_skew_plan.csv: $(HANDOFF)/bte_top_slow.spef $(HANDOFF)/bte_top_fast.spef \
 		scripts/check_clock.tcl flow/skew_plan.tcl flow/handoff/skew_table.tcl
 	for corner in slow fast; do \

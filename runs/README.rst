@@ -222,6 +222,18 @@ means the stage was not reached.
      - not run
      - 
      - `ir-2 <ir-2.rst>`_
+   * - ir-3
+     - 17733db (route-10's final database)
+     - sign-off's IR check with the bump arrays moved: at most 2.06% on
+       VDD (25 µm across, 12.5 µm up) and 2.05% on VSS (12.5 µm down),
+       all passing
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - `ir-3 <ir-3.rst>`_
    * - clock-2
      - 863d44a's placement with the muxes' test inputs moved, then 3ddad0c
      - tree stage trials for release 1.1: test clocks from trunk taps,
@@ -256,8 +268,29 @@ means the stage was not reached.
      - 0 after detailed routing
      - 21,815 after global routing
      - `route-9 <route-9.rst>`_
+   * - route-10
+     - 17733db (release 1.1)
+     - SIGNOFF PASS, 28 checks; the ECO's incremental routing stopped with
+       DRT-1231 and the round routed the whole block again
+     - +22.5
+     - 0
+     - ``func`` +2.7, ``shift`` +2.7 at FF; 1.59% hold buffers
+     - 0
+     - 0 after the ECO's routing
+     - 19,091 at the end
+     - `route-10 <route-10.rst>`_
+   * - route-11
+     - 17733db, clean clone, empty build folder
+     - SIGNOFF PASS, 27 checks (the lock not applicable on a clone); every
+       database equals route-10's byte for byte
+     - +22.5
+     - 0
+     - as route-10
+     - 0
+     - 0 after the ECO's routing
+     - 19,091 at the end
+     - `route-11 <route-11.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
-holds the main figures of route-6's sign-off run (bench, size, placement,
-routing, power and slack), against which sign-off's record check compares
-later runs.
+holds the main figures of route-10's sign-off run (bench, size, placement,
+routing, power and slack).

@@ -96,9 +96,10 @@ Its incremental routing then stopped two minutes in:
 The flop lies 50 µm and more from each of the three new buffers, and none
 of its nets had been touched. A first change rerouted the nets of every
 cell within 2 µm of a new or moved cell as well (139 nets, 67 cells); the
-router stopped on the same pin. The ECO now runs its ``func`` session again,
-up to three times, with the nets of the pins that stopped the router
-rerouted too, and ``ECO_ACCESS_PINS`` can name such pins from the start.
+router stopped on the same pin. The ECO was then made to run its ``func``
+session again, up to three times, with the nets of the pins that stopped
+the router rerouted too (1252997); route-10's ECO replaced that with one
+routing of the whole block.
 The rerun of the ECO stage from route-9's routed database was given that
 pin from the start. It routed past that pin and stopped the same way on
 another flop's scan enable, far from any change:
