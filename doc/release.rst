@@ -8,8 +8,8 @@ Release 1.1 is the block ``bte_top`` as signed off by run route-10: the RTL
 with the ageing and steering reset mends, the release 1.1 clock plan, the
 flow to GDS with its one-round ECO, and the views that chip integration
 receives. The signed-off database was built by ``make signoff`` at commit
-17733db, and the release commit that follows it changes only the records
-and documents, so every stage input is the same by content. Release 1.0
+17733db, and the release commit 84a523d that follows it changes only the
+records and documents, so every stage input is the same by content. Release 1.0
 stays buildable by ``make signoff`` at its release commit 1e027fb.
 
 What changed against release 1.0:

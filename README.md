@@ -26,9 +26,10 @@ the releases in `doc/release.rst`, and the runs that decided something in
 
 ## Status
 
-Release 1.1 is **signed off**. Run route-10 is `make signoff` at commit
-17733db at eight threads, and its verdict is SIGNOFF PASS with 28 checks
-passing; every project check on the final database passed as well.
+Release 1.1 is **signed off** at its release commit 84a523d. Run route-10
+is `make signoff` at commit 17733db at eight threads, and its verdict is
+SIGNOFF PASS with 28 checks passing. Every project check on the final
+database passed as well.
 `signoff run signoff/bte.toml --release` on the same final database gave
 SIGNOFF PASS with 29 checks, and `make handoff handoff-cases` passed there.
 Route-10's stages up to detailed routing are route-9's, built from an empty
