@@ -169,7 +169,9 @@ check's 52% within 3 points, and the check reports that as a waiver up to
 * **Design review** items X1, W6 and W8 stay open as `doc/design_review.rst`
   lists them. The items that waited on release 1.1's routed run (W2, W4,
   X7, Z1 to Z5) are closed there with route-10's figures.
-* **CI time.** CI at e444c53 took 14.8 minutes, within its 20-minute aim.
+* **CI time.** CI at e444c53 took 14.8 minutes, within its 20-minute aim,
+  and a dry run of `.ci/run` on a clean clone of 84a523d (CI=true, empty
+  HOME) passed in 13.2 minutes.
 
 ## Building and testing
 
