@@ -54,8 +54,13 @@ the same repairs (none) and routed 157,759 nets:
 
 It took 30 minutes of routing (route-9's detailed routing 48, with other
 runs beside it) at a peak of 24.3 GB. The cause of the access-point stops in
-the incremental routing is not found; both stopped pins are ``SE`` pins of
-scan flops whose nets had wires and were not changed.
+the incremental routing is not found. Both stopped pins are ``SE`` pins of
+scan flops whose nets had wires and were not changed. Route-9's routed
+database holds a preferred access point for every one of its 524,413
+signal pins, both stopped pins among them (one on M1 each), so the missing
+access point comes from the pin access that the incremental routing
+computes again on a block that already carries its wires, not from the
+database. Which shape takes it away was not found.
 
 After the round, the leaf-driver move found its worst flip-flop clock pin
 at 32.0 ps at SS and moved nothing:
