@@ -560,9 +560,10 @@ Crossings
 There are two. AHB requests reach ``core_clk`` by a four-phase handshake
 (request flag, acknowledge flag) whose address, data and response registers
 are held while the flags cross. Steering words reach ``steer_clk`` through an
-eight-entry FIFO with Gray pointers. Flags, pointers and each side's
-synchronised reset into its partner cross through two-flop ``bte_sync``
-stages, with a 1.0 ns ``set_max_delay`` and the hold check cut.
+eight-entry FIFO with Gray pointers. Flags, pointers, each side's
+synchronised reset into its partner and the steering side's reset region
+register into ``core_clk`` cross through two-flop ``bte_sync`` stages, with a
+1.0 ns ``set_max_delay`` and the hold check cut.
 
 Resets
 ~~~~~~
@@ -669,10 +670,15 @@ Reset behaviour of each domain alone:
   ``steer_clk`` edge after the fall (the second, if the first takes the fall
   inside its setup window) can therefore still present a word, whole, and it
   counts as delivered. The outputs are low from the edge after that. The
-  core side counts the held words nine ``core_clk`` cycles after it sees the
-  reset, once that last read has crossed and before the cleared read
-  pointer arrives, which leaves the steering side at least 12.8 ns after
-  the fall.
+  region register is set on the edge of that last read, and it crosses into
+  ``core_clk`` through a ``bte_sync`` of its own, beside the read pointer's.
+  The core side counts the held words one ``core_clk`` cycle after its
+  synchroniser shows the register set (and after it has copied its write
+  pointer), so once that last read has crossed, whatever the ``steer_clk``
+  period. The count comes at most about 6 ns after the register is set, and
+  the cleared read pointer leaves the steering side four ``steer_clk`` edges
+  after it, 12.8 ns at the rated period and later at a slower one, so the
+  count is exact for any ``steer_clk`` at or below 312.5 MHz.
 * ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
   core side copies the address, data and direction of a request when it takes
   it, and carries the access out whole, so a write is done whole or not at

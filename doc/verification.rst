@@ -33,8 +33,8 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 260,000 core cycles and
-8.2 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 318,000 core cycles and
+11 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
 runs, so new stimulus goes at the end of an existing run.
 
 .. list-table::
@@ -125,8 +125,19 @@ runs, so new stimulus goes at the end of an existing run.
    * - ``reset_steer``
      - Ten ``steer_rst_n`` pulses of 16 to 100 ns, from 12 ns before a FIFO
        write to 16 ns after it, each followed by a write and read-back and a
-       check of ``STEER_WORDS_LOST``.
-     - 11,600
+       check of ``STEER_WORDS_LOST``. Then ``steer_clk`` runs far below its
+       rated frequency, at 9.7 ns and then at 16 ns. At each period 40
+       pulses of six periods, each against its own FIFO write, fall 200 ps
+       after a ``steer_clk`` edge and then at every eighth of a period, from
+       one period before the first edge after the write to four periods
+       after it, and ``STEER_WORDS_LOST`` is checked after each. The design
+       whose core side counted the held words a fixed nine ``core_clk``
+       cycles after it saw the reset fails this run in both sections: at
+       9.7 ns, on operation 168 (core cycle 20,277) at the run's own phase
+       and on operation 182 (core cycle 23,861) at phase 300 ps, reading one
+       word more than the bench counts; at 16 ns, run alone at both phases,
+       on operation 136 (core cycle 12,205).
+     - 69,900
    * - ``reset_ahb``
      - Eight ``ahb_hresetn`` pulses at points through a transfer and its
        handshake, each followed by a write and read-back in the first cycle
@@ -192,7 +203,11 @@ the generator. The testbench reads them with ``$readmemh``.
      - 0 to 4: lines of core, ahb, steer, handover and resets files. 5:
        ``steer_clk`` phase in ps after core edge 0. 6: watchdog in core
        cycles. 7: bit 0 marks the workload run. 8, 9: first and last core
-       cycle of the figure window. 10 to 15: 0.
+       cycle of the figure window. 10, 11 and 12, 13: two changes of the
+       ``steer_clk`` period, each a core edge and a period in ps; from its
+       first rising edge at or after that core edge ``steer_clk`` runs at
+       that period (0, 0: no change, and the rated 3.2 ns holds). 14, 15:
+       0.
    * - ``core.hex``
      - 128
      - One line per core cycle c, driven after edge c and registered at edge
@@ -284,7 +299,8 @@ word written into the FIFO from 20 cycles before edge a+2 to nine after it is
 marked may-be-lost. A transfer whose window lies in lines a+28 to b+2 expects
 ERROR, one clear of lines a-4 to b+24 expects OKAY, and any other becomes code
 0x0A. A steering word written into the FIFO from 14 ns before a ``steer_rst_n``
-pulse to 14 ns after it is marked may-be-lost, and ``STEER_WORDS_LOST`` is
+pulse to 14 ns after it is marked may-be-lost (at a slower ``steer_clk`` both
+margins grow in proportion to the period), and ``STEER_WORDS_LOST`` is
 then checked through code 0x09, or not at all once a core reset has marked a
 word. A transfer in flight when ``ahb_hresetn`` falls becomes code 0x0A, and
 those that follow wait for the release, which the testbench aligns to the

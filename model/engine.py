@@ -23,7 +23,9 @@ SEGMENT_WRITE, MEASURE, RANK_READ, PASS_END, LOOP, STEER, EVALUATE, AHB = range(
 # margin in core cycles kept between an AHB window and an engine access
 MARGIN = 6
 
-# steering words written this many ps around a steer_rst_n pulse may be lost
+# steering words written this many ps around a steer_rst_n pulse may be lost,
+# at the rated steer_clk period; a slower steer_clk widens both in proportion
+STEER_PERIOD = 3200
 STEER_BEFORE = 14000
 STEER_AFTER = 14000
 
@@ -189,9 +191,11 @@ class Engine:
     def add_core_reset(self, start, end):
         self.core_resets.append((start, end))
 
-    def add_steer_reset(self, start, end):
-        self.steer_resets.append((start, end))
-        self.log_write(("count", "lost"), (start - STEER_BEFORE) // 1000, (end + STEER_AFTER) // 1000)
+    def add_steer_reset(self, start, end, steer_period=STEER_PERIOD):
+        before = STEER_BEFORE * steer_period // STEER_PERIOD
+        after = STEER_AFTER * steer_period // STEER_PERIOD
+        self.steer_resets.append((start - before, end + after))
+        self.log_write(("count", "lost"), (start - before) // 1000, (end + after) // 1000)
 
     def in_reset(self, edge):
         for line in range(edge - 4, edge - 1):
@@ -444,8 +448,8 @@ class Engine:
 
     def steer(self, word):
         self.significant.append((self.edge, "steer"))
-        for start, end in self.steer_resets:
-            if start - STEER_BEFORE <= word.fifo_edge * 1000 <= end + STEER_AFTER:
+        for first, last in self.steer_resets:
+            if first <= word.fifo_edge * 1000 <= last:
                 word.may_be_lost = True
                 word.cause = "steer"
                 self.lost_known = False

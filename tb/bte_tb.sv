@@ -44,6 +44,8 @@ module bte_tb;
   real core_period;
   real core_drive_delay;
   int  steer_phase_ps;
+  int  steer_slow_edge [2];
+  int  steer_slow_ps [2];
 
   // Edge c of core_clk is at (c + 0.5) core periods, edge 0 being the first.
   function automatic real core_edge_time(longint edge_index);
@@ -134,6 +136,10 @@ module bte_tb;
     workload        = counts[7][0];
     window_first    = counts[8];
     window_last     = counts[9];
+    foreach (steer_slow_edge[i]) begin
+      steer_slow_edge[i] = counts[10 + 2 * i];
+      steer_slow_ps[i]   = counts[11 + 2 * i];
+    end
     if (!$value$plusargs("steer_phase_ps=%d", steer_phase_ps)) steer_phase_ps = counts[5];
     if (watchdog_cycles <= 0) begin
       $display("BENCH FAIL %s/counts.hex gives no watchdog limit", case_dir);
@@ -201,15 +207,21 @@ module bte_tb;
     forever #(HclkPeriod / 2.0) hclk = ~hclk;
   end
 
+  // From its first rising edge at or after core edge steer_slow_edge[i],
+  // steer_clk runs at steer_slow_ps[i], where counts.hex gives one.
   initial begin : steer_clock
+    real period;
     steer_clk = 0;
     wait (loaded);
     #(core_period / 2.0 + steer_phase_ps / 1000.0);
     forever begin
+      period = SteerPeriod;
+      foreach (steer_slow_ps[i])
+        if (steer_slow_ps[i] > 0 && $realtime >= core_edge_time(steer_slow_edge[i])) period = steer_slow_ps[i] / 1000.0;
       steer_clk = 1;
-      #(SteerPeriod / 2.0);
+      #(period / 2.0);
       steer_clk = 0;
-      #(SteerPeriod / 2.0);
+      #(period / 2.0);
     end
   end
 
