@@ -80,15 +80,16 @@ from the two pins through the synchronisers' clear and fails on any other
 endpoint.
 ``ahb_hresetn`` is synchronous and must be released on an ``hclk`` edge
 within the AHB input budget. Each reset must be held for at least the length
-below, which covers the crossing clear delays and the partner side seeing
-the reset (specification, Resets).
+below, both in time and in cycles of each clock, which covers the crossing
+clear delays and the partner side seeing the reset (specification, Resets).
+A clock slower than rated therefore lengthens the minimum.
 
 ===============  =======  ============  ========  =============
 reset            minimum  ``core_clk``  ``hclk``  ``steer_clk``
 ===============  =======  ============  ========  =============
 ``core_rst_n``   16 ns    16 cycles     4         5
 ``steer_rst_n``  16 ns    16 cycles     4         5
-``ahb_hresetn``  12 ns    12 cycles     3         3
+``ahb_hresetn``  12 ns    12 cycles     3         none
 ===============  =======  ============  ========  =============
 
 Each domain can be reset alone while the others run:

@@ -597,11 +597,15 @@ of reset. Then:
 #. While its partner's synchronised reset is asserted, a side clears its
    crossing state synchronously.
 #. A side that is itself in reset clears its own crossing state only after its
-   reset has been asserted for a fixed number of its own cycles, long enough
-   for the partner to have blocked: 12 ``core_clk`` cycles, 3 ``steer_clk``
-   cycles, 1 ``hclk`` cycle, counted from the region register. The steering
-   side thus clears its read pointer on the fourth ``steer_clk`` edge after
-   its region register is set. On a steering reset the core side keeps the
+   reset has been asserted for a fixed number of its own cycles: 12
+   ``core_clk`` cycles, 3 ``steer_clk`` cycles, 1 ``hclk`` cycle, counted
+   from the region register. At the rated clocks the partner has blocked by
+   then. A partner clock slower than rated may not have blocked yet, but the
+   cleared state leaves more than the 1.0 ns crossing bound after the reset
+   that blocks the partner and crosses through an equal synchroniser, so the
+   partner never sees the clear before the reset. The steering side thus
+   clears its read pointer on the fourth ``steer_clk`` edge after its region
+   register is set. On a steering reset the core side keeps the
    write pointer it had on the first edge that sees the reset, and counts the
    held words from that copy, so its own clear does not lose them.
 
@@ -639,9 +643,17 @@ FIFO entry registers are never reset.
      - 12 ns
      - 12
      - 3
-     - 3
+     - none
      - the core side blocking before the 1-cycle clear delay ends, and the
        front-end register
+
+A reset must last both the time and the number of cycles of each clock
+given in the table, so a clock slower than rated lengthens it. With
+``steer_clk`` at 9.7 ns, for example, ``steer_rst_n`` must stay low for
+48.5 ns. A 16 ns pulse would let the synchroniser release before the fourth
+edge after the region register, so the read pointer would not be cleared
+and stale entries would leave the FIFO. ``ahb_hresetn`` does not reach the
+steering side.
 
 Reset behaviour of each domain alone:
 
@@ -672,13 +684,19 @@ Reset behaviour of each domain alone:
   counts as delivered. The outputs are low from the edge after that. The
   region register is set on the edge of that last read, and it crosses into
   ``core_clk`` through a ``bte_sync`` of its own, beside the read pointer's.
-  The core side counts the held words one ``core_clk`` cycle after its
-  synchroniser shows the register set (and after it has copied its write
-  pointer), so once that last read has crossed, whatever the ``steer_clk``
-  period. The count comes at most about 6 ns after the register is set, and
-  the cleared read pointer leaves the steering side four ``steer_clk`` edges
-  after it, 12.8 ns at the rated period and later at a slower one, so the
-  count is exact for any ``steer_clk`` at or below 312.5 MHz.
+  Each copy of the write pointer arms one count of the held words. The count
+  is taken on the second ``core_clk`` edge after the one that sets the
+  region register's synchroniser output, or on the edge after the copy if
+  that is later, from the read pointer's synchroniser output as it stands
+  then. The extra edge covers a first stage that resolves one edge late, so
+  the count includes that last read whatever the ``steer_clk`` period. It
+  comes at most 5 ns after the region register is set, and the cleared read
+  pointer leaves the steering side four ``steer_clk`` edges after it (12.8 ns
+  at the rated period, later at a slower one), so the count is exact for any
+  ``steer_clk`` at or below 312.5 MHz. A core reset disarms the count. If a
+  steering reset is still asserted when the core side leaves its own reset,
+  no held words are counted, because the core reset has discarded them, and
+  only the words blocked after the release are counted.
 * ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
   core side copies the address, data and direction of a request when it takes
   it, and carries the access out whole, so a write is done whole or not at
