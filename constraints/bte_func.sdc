@@ -149,8 +149,7 @@ set_max_delay 1000 -ignore_clock_latency -from $core_launch -to [get_clocks stee
 set_false_path -hold -from $core_launch -to [get_clocks steer_clk]
 
 # Steering FIFO back into core_clk
-# The Gray read pointer, the steering reset and the steering side's region
-# register cross through synchronisers.
+# The Gray read pointer and the steering reset cross through synchronisers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks steer_clk] -to $core_first
 set_false_path -hold -from [get_clocks steer_clk] -to $core_first
 

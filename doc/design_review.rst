@@ -902,16 +902,17 @@ latest count.
 Review of the held-word count at a slow ``steer_clk``
 ------------------------------------------------------
 
-The count of the words held at a steering reset was taken a fixed nine
-``core_clk`` cycles after the core side saw the reset. With ``steer_clk``
-slower than about 125 MHz, the read on the edge that registers the reset
-crossed after the count, and the delivered word was also counted in
-``STEER_WORDS_LOST``. The steering side's region register now crosses into
-``core_clk`` and triggers the count, which replaces the nine-cycle count of
-V5, V8 and the figures at the end of the previous review. A reviewer who had
-only the requirements and the changed specification worked cases through
-its Crossings and Resets sections, at the rated ``steer_clk`` and at 9.7 and
-16 ns.
+The core side counts the words held at a steering reset a fixed nine
+``core_clk`` cycles after it sees the reset. With ``steer_clk`` slower than
+rated, the read on the edge that registers the reset can cross after the
+count, and the delivered word is then also counted in ``STEER_WORDS_LOST``.
+A change that took the count from the steering side's region register,
+crossed into ``core_clk``, was reviewed by a reviewer who had only the
+requirements and the changed specification, at the rated ``steer_clk`` and
+at 9.7 and 16 ns. The change was built and routed (run route-12) but not
+taken, because its synthesis gave 153,731 cells where sign-off allows
+150,000. The count stays as it was, and the specification now gives the
+``steer_clk`` periods for which it is exact (up to 7.9 ns).
 
 .. list-table::
    :header-rows: 1
@@ -923,21 +924,13 @@ its Crossings and Resets sections, at the rated ``steer_clk`` and at 9.7 and
      - fix
      - covered by
    * - S1
-     - "One cycle after its synchroniser shows the register set" did not fix
-       the edge. With the last read at 0.95 ns, the region register's
-       synchroniser output is set on edge 2.0 and the read pointer's, taking
-       0.95 ns of transit, on edge 3.0. A count taken on edge 3.0 still
-       counts the delivered word. A count armed only by a rise of that
-       output would also miss a word written during a short release between
-       two pulses, while the region register stays set.
+     - The changed text did not fix the edge of the count. With the last
+       read at 0.95 ns, the region register's synchroniser output is set on
+       edge 2.0 and the read pointer's on edge 3.0, so a count taken on edge
+       3.0 still counts the delivered word.
      - ambiguity
      - State the edge and what arms the count.
-     - specification, Resets: each copy of the write pointer arms one count,
-       taken on the second edge after the one that sets the region
-       register's synchroniser output (or on the edge after the copy), from
-       the read pointer's synchroniser output. The design takes it so. The
-       ``reset_steer`` run's slow sections fail on the design before the
-       change
+     - applies only to the change that was not taken
    * - S2
      - The minimum reset lengths and rule 3 assumed the rated ``steer_clk``.
        At 9.7 ns a 16 ns ``steer_rst_n`` releases the synchroniser on the
@@ -950,22 +943,21 @@ its Crossings and Resets sections, at the rated ``steer_clk`` and at 9.7 and
      - Give the minimum in time and in cycles of each clock, and restate
        rule 3.
      - specification and integration guide, Resets: a reset must last both
-       the time and the cycles of each clock given. Rule 3 now rests on the
+       the time and the cycles of each clock given, and rule 3 rests on the
        order of the reset and the clear through equal synchronisers. The
        slow sections of ``reset_steer`` hold each pulse for six periods. No
        run applies a 16 ns pulse at a slow ``steer_clk``
    * - S3
-     - If a core reset cleared the count logic but a steering reset seen
-       during it armed a count at the release, the count would take the
-       cleared write pointer against a read pointer not yet cleared at a
-       slow ``steer_clk`` (0 - 7 gives 9 at 9.7 ns).
+     - A count armed at a core reset's release by a steering reset seen
+       during the core reset would take the cleared write pointer against a
+       read pointer not yet cleared at a slow ``steer_clk`` (0 - 7 gives 9
+       at 9.7 ns).
      - defect, if the count were armed so
      - Disarm the count in a core reset.
-     - specification, Resets: a core reset disarms the count, and a
-       steering reset still asserted at the core side's release counts no
-       held words. The design arms the count only on the edge that first
-       sees the steering reset, and never while the core side is in reset.
-       No run overlaps the two resets at a slow ``steer_clk``
+     - the design clears its count delay in a core reset and starts it
+       only on the edge that first sees the steering reset, which then
+       passes in the core reset, so no count comes at the release. No run
+       overlaps the two resets at a slow ``steer_clk``
    * - S4
      - The ``ahb_hresetn`` row gave 3 ``steer_clk`` periods for 12 ns, which
        is 3.75 periods at 3.2 ns.
@@ -974,13 +966,7 @@ its Crossings and Resets sections, at the rated ``steer_clk`` and at 9.7 and
      - ``ahb_hresetn`` does not reach the steering side, so the row now
        gives no ``steer_clk`` count
 
-The reviewer checked and found sound: the count comes at most 5.0 ns after
-the last read (1.0 ns of transit, a late first stage, the output, and one
-more edge), the cleared read pointer cannot reach the core side before
-13.8 ns after it at the rated period, a region register seen before the
-reset pin's synchroniser still counts after the copy, a region register
-still seen set from an earlier pulse is never used, because a read between
-two pulses needs a fall that the core side sees after the register's drop,
-a full FIFO gives 8 held words
-within the 4-bit difference, and the minimum lengths hold at the rated
-clocks.
+The reviewer checked and found sound: the cleared read pointer cannot reach
+the core side before 13.8 ns after the last read at the rated period, a
+full FIFO gives 8 held words within the 4-bit difference, and the minimum
+lengths hold at the rated clocks.

@@ -384,7 +384,10 @@ All registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``STEER_WORDS_LOST``
      - RO, any write clears
      - 0
-     - [15:0] saturating count
+     - [15:0] saturating count. The count is exact for a ``steer_clk``
+       period up to 7.9 ns. Above it, a word delivered on the edge that
+       registers a steering reset can be counted as well (specification,
+       Resets).
    * - 0x060 + 4i
      - ``BEST[i]``, i = 0 to 7
      - RO

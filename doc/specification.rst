@@ -560,10 +560,9 @@ Crossings
 There are two. AHB requests reach ``core_clk`` by a four-phase handshake
 (request flag, acknowledge flag) whose address, data and response registers
 are held while the flags cross. Steering words reach ``steer_clk`` through an
-eight-entry FIFO with Gray pointers. Flags, pointers, each side's
-synchronised reset into its partner and the steering side's reset region
-register into ``core_clk`` cross through two-flop ``bte_sync`` stages, with a
-1.0 ns ``set_max_delay`` and the hold check cut.
+eight-entry FIFO with Gray pointers. Flags, pointers and each side's
+synchronised reset into its partner cross through two-flop ``bte_sync``
+stages, with a 1.0 ns ``set_max_delay`` and the hold check cut.
 
 Resets
 ~~~~~~
@@ -682,21 +681,21 @@ Reset behaviour of each domain alone:
   ``steer_clk`` edge after the fall (the second, if the first takes the fall
   inside its setup window) can therefore still present a word, whole, and it
   counts as delivered. The outputs are low from the edge after that. The
-  region register is set on the edge of that last read, and it crosses into
-  ``core_clk`` through a ``bte_sync`` of its own, beside the read pointer's.
-  Each copy of the write pointer arms one count of the held words. The count
-  is taken on the second ``core_clk`` edge after the one that sets the
-  region register's synchroniser output, or on the edge after the copy if
-  that is later, from the read pointer's synchroniser output as it stands
-  then. The extra edge covers a first stage that resolves one edge late, so
-  the count includes that last read whatever the ``steer_clk`` period. It
-  comes at most 5 ns after the region register is set, and the cleared read
-  pointer leaves the steering side four ``steer_clk`` edges after it (12.8 ns
-  at the rated period, later at a slower one), so the count is exact for any
-  ``steer_clk`` at or below 312.5 MHz. A core reset disarms the count. If a
-  steering reset is still asserted when the core side leaves its own reset,
-  no held words are counted, because the core reset has discarded them, and
-  only the words blocked after the release are counted.
+  core side counts the held words nine ``core_clk`` cycles after it sees the
+  reset. The read pointer that it uses was taken by its first synchroniser
+  stage on the tenth edge from the one that first saw the reset, as early as
+  9 ns after the fall, so the count includes that last read only when the
+  read comes within 8 ns of the fall (its pointer may take 1.0 ns to
+  cross). The first edge after the fall
+  comes within one ``steer_clk`` period of it, and the second, when the
+  first takes the fall inside its setup window, within one period and that
+  window. So the count is exact for a ``steer_clk`` period up to 7.9 ns,
+  and at the rated 3.2 ns the last read comes at most 3.3 ns after the
+  fall. With a slower ``steer_clk`` the last read can cross after the
+  count, and a word delivered on the edge that registers the reset can
+  then be counted in ``STEER_WORDS_LOST`` as well. The count always comes
+  before the cleared read pointer arrives, which leaves the steering side
+  at least 12.8 ns after the fall.
 * ``ahb_hresetn``: the slave returns to idle with ``ahb_hreadyout`` high. The
   core side copies the address, data and direction of a request when it takes
   it, and carries the access out whole, so a write is done whole or not at

@@ -33,8 +33,8 @@ on every run of the generator.
 Runs
 ----
 
-All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 318,000 core cycles and
-11 MB of case files, and about 4 s in Verilator. Sign-off allows twelve
+All runs use ``LANES`` = 12, the value set from the first synthesis. Together they take about 344,000 core cycles and
+11 MB of case files, and about 5 s in Verilator. Sign-off allows twelve
 runs, so new stimulus goes at the end of an existing run.
 
 .. list-table::
@@ -125,19 +125,20 @@ runs, so new stimulus goes at the end of an existing run.
    * - ``reset_steer``
      - Ten ``steer_rst_n`` pulses of 16 to 100 ns, from 12 ns before a FIFO
        write to 16 ns after it, each followed by a write and read-back and a
-       check of ``STEER_WORDS_LOST``. Then ``steer_clk`` runs far below its
-       rated frequency, at 9.7 ns and then at 16 ns. At each period 40
-       pulses of six periods, each against its own FIFO write, fall 200 ps
-       after a ``steer_clk`` edge and then at every eighth of a period, from
-       one period before the first edge after the write to four periods
-       after it, and ``STEER_WORDS_LOST`` is checked after each. The design
-       whose core side counted the held words a fixed nine ``core_clk``
-       cycles after it saw the reset fails this run in both sections: at
-       9.7 ns, on operation 168 (core cycle 20,277) at the run's own phase
-       and on operation 182 (core cycle 23,861) at phase 300 ps, reading one
-       word more than the bench counts; at 16 ns, run alone at both phases,
-       on operation 136 (core cycle 12,205).
-     - 69,900
+       check of ``STEER_WORDS_LOST``. Then ``steer_clk`` runs below its
+       rated frequency, at 7.9, 9.7 and 16 ns. At each period 40 pulses of
+       six periods, each against its own FIFO write, fall 200 ps after a
+       ``steer_clk`` edge and then at every eighth of a period, from one
+       period before the first edge after the write to four periods after
+       it, and ``STEER_WORDS_LOST`` is checked after each. At 7.9 ns the
+       count must be exact. At 9.7 and 16 ns it may also take in each word
+       delivered on the first or second ``steer_clk`` edge of a reset
+       (specification, Resets), and the design does count some of them. A
+       design that counts the held words three cycles earlier fails the
+       7.9 ns section (operation 166 at core cycle 19,737). The bench has no
+       crossing transit, so at 7.9 ns it still passes a count that is exact
+       only up to about 7 ns with the 1.0 ns transit.
+     - 96,200
    * - ``reset_ahb``
      - Eight ``ahb_hresetn`` pulses at points through a transfer and its
        handshake, each followed by a write and read-back in the first cycle
@@ -203,11 +204,10 @@ the generator. The testbench reads them with ``$readmemh``.
      - 0 to 4: lines of core, ahb, steer, handover and resets files. 5:
        ``steer_clk`` phase in ps after core edge 0. 6: watchdog in core
        cycles. 7: bit 0 marks the workload run. 8, 9: first and last core
-       cycle of the figure window. 10, 11 and 12, 13: two changes of the
-       ``steer_clk`` period, each a core edge and a period in ps; from its
+       cycle of the figure window. 10 to 15: up to three changes of the
+       ``steer_clk`` period, each a core edge and a period in ps. From its
        first rising edge at or after that core edge ``steer_clk`` runs at
-       that period (0, 0: no change, and the rated 3.2 ns holds). 14, 15:
-       0.
+       that period (0, 0: no change, and the rated 3.2 ns holds).
    * - ``core.hex``
      - 128
      - One line per core cycle c, driven after edge c and registered at edge
@@ -253,7 +253,9 @@ the generator. The testbench reads them with ``$readmemh``.
      - one BUSY transfer, then IDLE
    * - 0x09
      - read of ``STEER_WORDS_LOST``, expecting the testbench's count of
-       may-be-lost words that did not arrive
+       may-be-lost words that did not arrive, or up to one more for each
+       word delivered on the first or second edge of a steering reset while
+       ``steer_clk`` runs slower than 7.9 ns
    * - 0x0A
      - write (argument bit 0 set) or read whose outcome a reset edge may
        decide

@@ -85,9 +85,9 @@ class Run:
         self.steer_events.append((start, end))
 
     def slow_steer_clock(self, edge, period):
-        """steer_clk runs at the given period in ps from its first rising edge at or after core edge (twice at most)."""
-        if len(self.steer_slow) == 2:
-            raise CaseError("the bench takes two steer_clk period changes at most")
+        """steer_clk runs at the given period in ps from its first rising edge at or after core edge (three times at most)."""
+        if len(self.steer_slow) == 3:
+            raise CaseError("the bench takes three steer_clk period changes at most")
         self.steer_slow.append((edge, period))
 
     def steer_edges(self, first, last):
@@ -1132,12 +1132,12 @@ def reset_steer():
         program.wait(word + 160)
         program.read_lost()
 
-    # steer_clk far below its rated frequency, at 9.7 ns and then at 16 ns. Against each FIFO write
+    # steer_clk below its rated frequency, at 7.9, 9.7 and 16 ns. Against each FIFO write
     # 40 pulses, each with its own word, fall 200 ps after a steer_clk edge and then at every eighth
     # of a period, from one period before the first edge after the write to four periods after it,
     # so that a pulse falls just after the edge before the one that reads the word. Each pulse lasts
     # six periods (more than 16 ns and five periods), and STEER_WORDS_LOST is read after each.
-    for slow in (9700, 16000):
+    for slow in (7900, 9700, 16000):
         switch = end + 200
         run.slow_steer_clock(switch, slow)
         settle = (10 * slow + STEER_AFTER * slow // STEER_PERIOD) // 1000 + 20

@@ -3,9 +3,7 @@
 // the steer side loads the port registers from it on the edge after the
 // synchronised pointer shows it. Each side blocks while either reset is seen,
 // and clears its pointers while the partner's reset is seen, or once its own
-// reset has lasted long enough for the partner to block. The steer side's
-// region register also crosses, so that the core side counts the words held
-// at a steer reset only once the last read has crossed.
+// reset has lasted long enough for the partner to block.
 module bte_steer_port (
   input  logic        core_clk,
   input  logic        rst,
@@ -62,15 +60,12 @@ module bte_steer_port (
   logic       write_entry;
   logic       word_lost;
   logic [3:0] write_pointer_at_reset;
-  logic       steer_region_seen;
-  logic       steer_region_seen_previous;
-  logic       held_pending;
-  logic       held_count;
+  logic [8:0] held_count_delay;
   logic [3:0] held_lost;
 
   // Steer side
   logic       steer_rst_sync_n;
-  logic       steer_reset_cross;
+  logic       steer_reset;
   logic       core_reset_seen_n;
   logic       steer_partner_reset;
   logic [1:0] steer_reset_age;
@@ -127,37 +122,23 @@ module bte_steer_port (
   end
 
   // Core side: lost words
-  // The words held at a steer reset are counted once the steer side's region
-  // register is seen here, one cycle after its synchroniser shows it. That
-  // register is set on the edge of the last read, and its synchroniser and
-  // the read pointer's take the two from the same edge, so the extra cycle
-  // covers a stage that resolves one edge late. The write pointer was copied
-  // when the reset was first seen, so the count waits for that as well. The
-  // cleared read pointer leaves four steer_clk edges after the region
-  // register is set, so the count comes first at any steer_clk up to its
-  // rated frequency.
+  // The words held at a steer reset are counted nine cycles after it is seen.
+  // The steer side can still read on the two edges after its pin falls, and
+  // that pointer move needs 1 ns and two stages to get here, while the
+  // cleared pointer leaves four steer_clk edges after the reset is
+  // registered, 12.8 ns after the pin at the earliest.
   assign word_lost = word_valid && !rst && (core_partner_reset || fifo_full);
-  assign held_count = held_pending && steer_region_seen_previous;
-  assign held_lost = held_count ? write_pointer_at_reset - read_pointer_synced : 4'd0;
-
-  bte_sync #(.WIDTH(1)) u_sync_steer_region (
-    .clk (core_clk),
-    .d   (steer_reset_cross),
-    .q   (steer_region_seen)
-  );
+  assign held_lost = held_count_delay[8] ? write_pointer_at_reset - read_pointer_synced : 4'd0;
 
   always_ff @(posedge core_clk) begin
     core_partner_reset_previous <= core_partner_reset;
-    steer_region_seen_previous <= steer_region_seen;
   end
 
   always_ff @(posedge core_clk) begin
     if (rst)
-      held_pending <= 1'b0;
-    else if (core_partner_reset && !core_partner_reset_previous)
-      held_pending <= 1'b1;
-    else if (held_count)
-      held_pending <= 1'b0;
+      held_count_delay <= '0;
+    else
+      held_count_delay <= {held_count_delay[7:0], core_partner_reset && !core_partner_reset_previous};
   end
 
   always_ff @(posedge core_clk) begin
@@ -181,7 +162,7 @@ module bte_steer_port (
   );
 
   always_ff @(posedge steer_clk) begin
-    steer_reset_cross <= !steer_rst_sync_n;
+    steer_reset <= !steer_rst_sync_n;
   end
 
   bte_sync #(.WIDTH(1)) u_sync_core_reset (
@@ -193,7 +174,7 @@ module bte_steer_port (
   assign steer_partner_reset = !core_reset_seen_n;
 
   always_ff @(posedge steer_clk) begin
-    if (!steer_reset_cross)
+    if (!steer_reset)
       steer_reset_age <= '0;
     else if (steer_reset_age != 2'(STEER_CLEAR_DELAY))
       steer_reset_age <= steer_reset_age + 2'd1;
@@ -212,7 +193,7 @@ module bte_steer_port (
   // the synchroniser output reaches no D or enable pin. The edge that
   // registers the reset can still deliver a word, whole, and it counts as
   // delivered.
-  assign read_entry = write_pointer_gray_synced != read_pointer_gray_cross && !steer_reset_cross && !steer_partner_reset;
+  assign read_entry = write_pointer_gray_synced != read_pointer_gray_cross && !steer_reset && !steer_partner_reset;
 
   always_ff @(posedge steer_clk) begin
     if (steer_clear) begin
@@ -225,7 +206,7 @@ module bte_steer_port (
   end
 
   always_ff @(posedge steer_clk) begin
-    if (steer_reset_cross) begin
+    if (steer_reset) begin
       steer_valid <= 1'b0;
       steer_beam <= '0;
       steer_azimuth <= '0;

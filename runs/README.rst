@@ -290,6 +290,19 @@ means the stage was not reached.
      - 0 after the ECO's routing
      - 19,091 at the end
      - `route-11 <route-11.rst>`_
+   * - route-12
+     - 5ed030c (held-word count from the steering region register, not
+       taken), empty build folder
+     - SIGNOFF FAIL, 26 checks passing: ``size`` (153,731 cells, limit
+       150,000) and ``crossings``; the floorplan check failed at 58.3% at
+       the start
+     - +24.3
+     - 0
+     - ``func`` +3.6, ``shift`` +3.6 at FF; 1.43% hold buffers
+     - 0
+     - 0, and the ECO changed nothing
+     - 19,905 at the end
+     - `route-12 <route-12.rst>`_
 
 ``signoff.csv`` is written by ``signoff run signoff/bte.toml --record`` and
 holds the main figures of route-10's sign-off run (bench, size, placement,

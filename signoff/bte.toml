@@ -35,8 +35,8 @@ reason = "scan flops and their chains are put in after synthesis"
 # Crossings, as the specification's section on clocks and resets gives them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_cross", "u_ahb.acknowledge_cross", "u_steer_port.write_pointer_gray_cross", "u_steer_port.read_pointer_gray_cross", "u_steer_port.read_pointer[3]", "u_steer_port.steer_reset_cross"]
-reason = "four-phase AHB handshake flags, the steering FIFO's Gray pointers and the steering side's region register, each into a two-stage synchroniser; the read pointer's Gray top bit equals its binary top bit, and synthesis keeps the one register read_pointer[3] for both"
+from = ["u_ahb.request_cross", "u_ahb.acknowledge_cross", "u_steer_port.write_pointer_gray_cross", "u_steer_port.read_pointer_gray_cross", "u_steer_port.read_pointer[3]"]
+reason = "four-phase AHB handshake flags and the steering FIFO's Gray pointers, each into a two-stage synchroniser; the read pointer's Gray top bit equals its binary top bit, and synthesis keeps the one register read_pointer[3] for both"
 
 [[crossing]]
 scheme = "reset"

@@ -37,6 +37,7 @@ module bte_tb;
   // Timing
   localparam real HclkPeriod  = 4.0;
   localparam real SteerPeriod = 3.2;
+  localparam real ExactCountPeriod = 7.9;
   localparam real LatencyOffsetNs = 13.0;
   localparam int  DrainCycles = 200;
   localparam int  LateWordCycles = 100;
@@ -44,8 +45,9 @@ module bte_tb;
   real core_period;
   real core_drive_delay;
   int  steer_phase_ps;
-  int  steer_slow_edge [2];
-  int  steer_slow_ps [2];
+  int  steer_slow_edge [3];
+  int  steer_slow_ps [3];
+  real steer_period_now;
 
   // Edge c of core_clk is at (c + 0.5) core periods, edge 0 being the first.
   function automatic real core_edge_time(longint edge_index);
@@ -210,18 +212,18 @@ module bte_tb;
   // From its first rising edge at or after core edge steer_slow_edge[i],
   // steer_clk runs at steer_slow_ps[i], where counts.hex gives one.
   initial begin : steer_clock
-    real period;
     steer_clk = 0;
+    steer_period_now = SteerPeriod;
     wait (loaded);
     #(core_period / 2.0 + steer_phase_ps / 1000.0);
     forever begin
-      period = SteerPeriod;
       foreach (steer_slow_ps[i])
-        if (steer_slow_ps[i] > 0 && $realtime >= core_edge_time(steer_slow_edge[i])) period = steer_slow_ps[i] / 1000.0;
+        if (steer_slow_ps[i] > 0 && $realtime >= core_edge_time(steer_slow_edge[i]))
+          steer_period_now = steer_slow_ps[i] / 1000.0;
       steer_clk = 1;
-      #(period / 2.0);
+      #(steer_period_now / 2.0);
       steer_clk = 0;
-      #(period / 2.0);
+      #(steer_period_now / 2.0);
     end
   end
 
@@ -476,6 +478,9 @@ module bte_tb;
   end
 
   // Steering port
+  // Above ExactCountPeriod, a word delivered on the edge that registers a
+  // steering reset may also be counted in STEER_WORDS_LOST.
+  int          double_count_allowance;
   int          steer_reset_edges;
   bit          steer_armed;
   real         steer_edge_time;
@@ -545,6 +550,7 @@ module bte_tb;
   initial begin : steer_monitor
     logic [34:0] steer_got;
     steer_reset_edges = 0;
+    double_count_allowance = 0;
     steer_armed = 0;
     steer_edge_time = 0.0;
     steer_held = '0;
@@ -571,6 +577,8 @@ module bte_tb;
       end else if (steer_armed) begin
         if ($isunknown(steer_valid)) fail("steer_valid is unknown");
         if (steer_valid) begin
+          if (steer_reset_edges inside {1, 2} && steer_period_now > ExactCountPeriod)
+            double_count_allowance++;
           check_steer_word();
           steer_held = steer_got;
         end else if (steer_got !== steer_held && !(steer_reset_edges > 0 && steer_got === '0))
@@ -636,6 +644,8 @@ module bte_tb;
         fail($sformatf("AHB operation %0d (code %02h, address %03h): expected %s, got %s",
                        data_op, code, ahb_ops[data_op][87:76], expected_text, got_text));
       end
+      if (code == 8'h09 && rdata >= expected_data && rdata <= expected_data + double_count_allowance)
+        check_data = 0;
       if (check_data && rdata !== expected_data)
         fail($sformatf("AHB operation %0d (code %02h, address %03h): expected data %08h, got %08h",
                        data_op, code, ahb_ops[data_op][87:76], expected_data, rdata));

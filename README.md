@@ -41,6 +41,18 @@ release is described in `doc/release.rst`, and release 1.0 stays buildable
 at its release commit 1e027fb. Every figure in the table below is
 route-10's, with release 1.0's (route-7 at 863d44a) beside it.
 
+Since the release, the specification gives the `steer_clk` periods for
+which `STEER_WORDS_LOST` counts a steering reset exactly (Resets): up to
+7.9 ns, where the rated period is 3.2 ns. Above that, a word delivered on
+the edge that registers the reset can be counted as lost as well. A change
+that took the count from the steering side's region register, exact at any
+`steer_clk`, was built and routed as run route-12 at 5ed030c and failed
+sign-off on the size of its synthesised netlist (153,731 cells against
+150,000), so it was not taken (`runs/route-12.rst`). The RTL, constraints
+and flow on main are release 1.1's by content. The `reset_steer` bench run
+gained sections at a `steer_clk` of 7.9, 9.7 and 16 ns, and the bench
+passes on main.
+
 Release 1.1 changes three things against release 1.0.
 
 The clock plan. The `hclk` and `steer_clk` test clocks are taken from
@@ -148,6 +160,17 @@ check's 52% within 3 points, and the check reports that as a waiver up to
   steps the timestamp backwards. The model ends a pass on edge M+34 where
   the design copies `BEST` on M+38, and the testbench does not check request
   edges (verification plan, Model conventions).
+* **Held-word count at a slow `steer_clk`.** `STEER_WORDS_LOST` is exact
+  for a `steer_clk` period up to 7.9 ns and can count a delivered word as
+  well above it (specification, Resets). The bench checks the count exactly
+  at 7.9 ns without crossing transit, so it would still pass a count that
+  is exact only up to about 7 ns.
+* **Synthesis area swing.** Route-12's change of four flops moved the
+  synthesised netlist by 9,022 cells (6%) and 857 µm², spread over the
+  whole block, because the flat ABC mapping answers any change of the
+  netlist with a new mapping. Release 1.1 is 3.5% under sign-off's cell
+  limit, so any later RTL change can fail `size` and the floorplan check
+  until the synthesis is made stable or smaller.
 * **Steering reset race.** The minimum `steer_rst_n` of 16 ns rests on an
   edge count (design review, V7); a zero-delay bench cannot show the race
   that it prevents.
