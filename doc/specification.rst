@@ -686,12 +686,13 @@ Reset behaviour of each domain alone:
   stage on the tenth edge from the one that first saw the reset, as early as
   9 ns after the fall, so the count includes that last read only when the
   read comes within 8 ns of the fall (its pointer may take 1.0 ns to
-  cross). The first edge after the fall
-  comes within one ``steer_clk`` period of it, and the second, when the
-  first takes the fall inside its setup window, within one period and that
-  window. So the count is exact for a ``steer_clk`` period up to 7.9 ns,
-  and at the rated 3.2 ns the last read comes at most 3.3 ns after the
-  fall. With a slower ``steer_clk`` the last read can cross after the
+  cross). The first edge after the fall comes within one ``steer_clk``
+  period of it, so the count is exact up to a period of 8.0 ns when that
+  edge reads. When the first edge takes the fall inside its setup window,
+  the second edge reads, within one period and that window of the fall,
+  which gives about 7.9 ns. The count is therefore exact for any
+  ``steer_clk`` period up to 7.9 ns, and at the rated 3.2 ns the last read
+  comes at most 3.3 ns after the fall. With a slower ``steer_clk`` the last read can cross after the
   count, and a word delivered on the edge that registers the reset can
   then be counted in ``STEER_WORDS_LOST`` as well. The count always comes
   before the cleared read pointer arrives, which leaves the steering side
