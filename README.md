@@ -192,9 +192,11 @@ check's 52% within 3 points, and the check reports that as a waiver up to
 * **Design review** items X1, W6 and W8 stay open as `doc/design_review.rst`
   lists them. The items that waited on release 1.1's routed run (W2, W4,
   X7, Z1 to Z5) are closed there with route-10's figures.
-* **CI time.** CI at e444c53 took 14.8 minutes, within its 20-minute aim,
-  and a dry run of `.ci/run` on a clean clone of 84a523d (CI=true, empty
-  HOME) passed in 13.2 minutes.
+* **CI time.** The last CI run took 12.9 minutes. A dry run of `.ci/run`
+  on a clean clone of 21280d8 (CI=true, empty HOME) passed in 16.2
+  minutes, within the 20-minute aim, the longer `reset_steer` run adding to
+  the bench, coverage and mutant groups (27 of 30 mutants caught, as
+  before).
 
 ## Building and testing
 
