@@ -50,8 +50,10 @@ that took the count from the steering side's region register, exact at any
 sign-off on the size of its synthesised netlist (153,731 cells against
 150,000), so it was not taken (`runs/route-12.rst`). The RTL, constraints
 and flow on main are release 1.1's by content. The `reset_steer` bench run
-gained sections at a `steer_clk` of 7.9, 9.7 and 16 ns, and the bench
-passes on main.
+gained sections at a `steer_clk` of 7.9, 9.7 and 16 ns. On main the bench
+passes on the RTL (CI dry run below), and sign-off's gate simulation of
+every bench run on route-10's final netlist passed as well (`signoff run
+--only gatesim`, 24 of 24 items).
 
 Release 1.1 changes three things against release 1.0.
 
